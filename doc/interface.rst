@@ -1,0 +1,172 @@
+TINIAN-GSP interface specification
+==================================
+
+The block has three streams toward the frame-buffer DMA on its south edge, a
+drive-code link on its north edge, and a register port, clocks, resets and
+scan on its west edge. All stream and drive signals are synchronous to
+``core_clk`` and the register port to ``reg_clk``. The function behind the
+ports is given in the specification.
+
+Ports
+-----
+
+.. table::
+
+   =================  ===  =====  ========  ==============================================
+   port               dir  width  clock     use
+   =================  ===  =====  ========  ==============================================
+   core_clk           in   1               core clock, 115 MHz
+   core_rst_n         in   1      async     core reset, active low
+   reg_clk            in   1               register port clock, 25 MHz
+   reg_rst_n          in   1      async     register port reset, active low
+   rec_in_tvalid      in   1      core_clk  record beat valid
+   rec_in_tready      out  1      core_clk  record beat accepted
+   rec_in_tdata       in   192    core_clk  four records, lane n at 48n+47:48n
+   rec_in_tlast       in   1      core_clk  last beat of a line
+   rec_in_tuser       in   1      core_clk  first beat of a frame
+   tgt_tvalid         in   1      core_clk  target beat valid
+   tgt_tready         out  1      core_clk  target beat accepted
+   tgt_tdata          in   16     core_clk  four target grays, lane n at 4n+3:4n
+   rec_out_tvalid     out  1      core_clk  updated record beat valid
+   rec_out_tready     in   1      core_clk  updated record beat taken
+   rec_out_tdata      out  192    core_clk  four updated records
+   rec_out_tlast      out  1      core_clk  rec_in_tlast of the beat
+   rec_out_tuser      out  1      core_clk  rec_in_tuser of the beat
+   drv_valid          out  1      core_clk  drive word valid
+   drv_ready          in   1      core_clk  drive word taken
+   drv_data           out  8      core_clk  four drive codes, lane n at 2n+1:2n
+   reg_req            in   1      reg_clk   request level
+   reg_we             in   1      reg_clk   1 for a write
+   reg_addr           in   16     reg_clk   word address
+   reg_wdata          in   32     reg_clk   write data
+   reg_ack            out  1      reg_clk   acknowledge level
+   reg_rdata          out  32     reg_clk   read data, valid while reg_ack is 1
+   scan_en            in   1               scan shift enable
+   test_mode          in   1               test mode, 0 in functional use
+   scan_in            in   8      core_clk  scan chain inputs (chain 7 on reg_clk)
+   scan_out           out  8      core_clk  scan chain outputs (chain 7 on reg_clk)
+   =================  ===  =====  ========  ==============================================
+
+Streams
+-------
+
+The three streams follow AXI4-Stream. A record beat and a target beat are
+accepted together, at an edge where ``rec_in_tvalid``, ``tgt_tvalid`` and the
+block's space flag are all 1. ``rec_in_tready`` is the space flag ANDed with
+``tgt_tvalid``, and ``tgt_tready`` the space flag ANDed with
+``rec_in_tvalid``, so a source sees ready only while the other stream is
+valid. The target stream has no framing of its own and carries the same
+pixels, beat for beat.
+
+Each accepted beat gives exactly one output record beat and one drive word, in
+order. The record beat carries the input beat's ``tlast`` and ``tuser``. The
+first output record beat of an accepted beat completes its handshake no
+earlier than nine core cycles after the acceptance, and exactly nine when
+``rec_out_tready`` and ``drv_ready`` stay 1. With both outputs ready the block
+accepts a beat every cycle, apart from one beat slot for each table access.
+
+The two outputs are independent streams. When either output stalls, the whole
+pipeline stops once that output's slice holds two words, so a stall on
+``drv_ready`` also stops records, and the other way round. Valid never falls
+without a handshake, and data never changes while valid is 1 and ready is 0.
+
+Register port
+-------------
+
+Every access is a four-phase handshake on ``reg_clk``:
+
+1. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
+   ``reg_wdata``, and holds them until it sees ``reg_ack`` at 1.
+2. The block raises ``reg_ack`` once the access is done. For a read,
+   ``reg_rdata`` holds the data while ``reg_ack`` is 1.
+3. The host lowers ``reg_req``.
+4. The block lowers ``reg_ack``. The host must see ``reg_ack`` at 0 before it
+   raises the next request.
+
+A register access takes about six ``reg_clk`` cycles from request to
+acknowledge, and a table access the same plus the wait for its bubble, which
+is at most a few core cycles unless the outputs stall. Every access, table
+writes included, is self-contained and has no side effect beyond its written
+value, so an access carried out twice leaves the same state.
+
+Register map
+------------
+
+Addresses are word addresses. Bits not listed read 0 and are ignored on
+write. An unmapped address is acknowledged, ignores a write and reads 0.
+
+.. table::
+
+   =============  ==========  ======  =========================================
+   address        name        access  contents
+   =============  ==========  ======  =========================================
+   0x0000         ID          R       0x47535001
+   0x0001         COMMIT      RW      bit 0: commit pending. Writing 1 sets it
+                                      and writing 0 clears it
+   0x0002         CONTROL     RW      bit 0 arm, bit 1 force (staging)
+   0x0003         REGION_X    RW      11:0 x_first, 27:16 x_last (staging)
+   0x0004         REGION_Y    RW      11:0 y_first, 27:16 y_last (staging)
+   0x0005         WEIGHT      RW      7:0 temperature weight w (staging)
+   0x0006         LEAK        RW      7:0 leak coefficient k (staging)
+   0x0007         STEP        RW      signed steps: 7:0 hold, 15:8 +15 V,
+                                      23:16 -15 V, 31:24 end (staging)
+   0x1000-0x17FF  WAVE        RW      waveform table. Bits 8:0 are the word.
+                                      Bits 10:9 name the lane of a read and
+                                      are ignored by a write, which goes to
+                                      all lanes
+   0x2000-0x27FF  MODEL       RW      model table. Bits 8:1 are the word and
+                                      bit 0 the half (0 for bits 31:0, band 0;
+                                      1 for bits 63:32, band 1). Bits 10:9
+                                      name the lane of a read and are ignored
+                                      by a write, which goes to all lanes
+   =============  ==========  ======  =========================================
+
+Staging registers read back their staged values, not the frame set. A write to
+any staging register (CONTROL to STEP) clears commit. All registers are 0
+after a core reset. Tables keep their contents through both resets.
+
+Order where requests meet
+-------------------------
+
+.. table::
+
+   ===============================================  =========================================================
+   case                                             outcome
+   ===============================================  =========================================================
+   table access against pixel reads                 The access takes a bubble. Beats accepted before the bubble
+                                                    read the old word and beats after it the new word
+   table read while the outputs stall               Completes with the addressed word. Pixels in the pipeline
+                                                    are unchanged
+   frame start against a staging write at one edge  The frame takes the staged set from before the write, and
+                                                    the write clears commit
+   frame start against a COMMIT write at one edge   The frame start acts first, then the write sets or clears
+                                                    commit for the next frame start
+   staging write after COMMIT before a frame start  Commit is cleared and the frame keeps the old set with arm
+                                                    and force 0
+   both outputs stall in one cycle                  The pipeline stops once either slice holds two words and
+                                                    resumes when both hold at most one
+   ``rec_out_tready`` and ``drv_ready`` order       Free. Each output's words keep the order of the input beats
+   ===============================================  =========================================================
+
+Resets
+------
+
+Each reset must stay low for at least 160 ns. Assertion takes effect at once
+and release after two edges of the reset's own clock. In test mode the reset
+pins reach the flops directly.
+
+A core reset alone clears the pipeline, the output slices, the frame set, the
+staging registers, commit and the coordinates. Beats accepted before it are
+lost, and the DMA must restart the frame. While ``core_rst_n`` is low and for
+two core cycles after it rises, ``rec_in_tready``, ``tgt_tready``,
+``rec_out_tvalid`` and ``drv_valid`` are 0. The register side takes no new
+request while it sees the core in reset. A request that was in progress when
+the core reset began is carried out after the reset ends and then
+acknowledged, so the host needs no retry. A read caught this way returns the
+register's value after the reset.
+
+A register-port reset alone lowers ``reg_ack`` at once and leaves the core
+running. An access that the core had not issued when it saw the request fall
+is dropped, and one that it had issued completes in the tables but is not
+acknowledged. ``reg_rdata`` has no reset and holds its last value. After the
+reset ends the host may start a new access at once.

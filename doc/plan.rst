@@ -1,0 +1,386 @@
+TINIAN-GSP specification
+========================
+
+TINIAN-GSP is the ghost-state predictor of an e-paper display controller. On
+every panel refresh frame the frame-buffer DMA streams each pixel's 48-bit
+state record into the block, and the block writes the updated record back and
+sends a 2-bit drive code toward the source drivers. Four identical lanes each
+process one pixel per core cycle, so one 192-bit beat carries four records.
+The block is built in IHP SG13G2 for a core clock of 115 MHz (8.695 ns) and is
+hardened as one flat level named ``gsp`` with eight SRAM macros.
+
+The ports, the register map and the behaviour seen at them are given in the
+interface specification. This document gives the function, the pipeline, the
+clocking and the physical plan.
+
+Record
+------
+
+.. table::
+
+   ======  =======================  =========================================
+   bits    field                    coding
+   ======  =======================  =========================================
+   11:0    reflectance estimate R   unsigned, 0 to 4095
+   21:12   remnant charge Q         two's complement, -512 to 511
+   25:22   nominal gray G           unsigned
+   32:26   waveform index W         unsigned
+   38:33   frame phase P            unsigned, 0 to 63
+   39      active flag A            1 while an update runs
+   45:40   dwell count D            unsigned, saturates at 63
+   47:46   reserved                 returned as received
+   ======  =======================  =========================================
+
+Lane n takes bits 48n+47:48n of the record beat and bits 4n+3:4n of the
+target beat, and writes bits 48n+47:48n of the output beat and bits 2n+1:2n of
+the drive word.
+
+Pixel coordinates
+-----------------
+
+The beat that carries ``rec_in_tuser`` is the first beat of a frame and has
+beat column 0 and line 0. A beat that follows a beat with ``rec_in_tlast`` has
+beat column 0 and the next line. Every other beat has the beat column of the
+previous beat plus one and its line. The beat column is 10 bits and the line
+12 bits, both counting modulo their width. Both are 0 after a core reset. The
+x coordinate of lane n's pixel is the beat column times four plus n (12 bits),
+and its y coordinate is the line.
+
+Pixel operation
+---------------
+
+Each record is handled once per frame by the four units of its lane, in this
+order. All arithmetic below is exact in the widths given. ``>>>`` is an
+arithmetic right shift, so ``(v + 2^(s-1)) >>> s`` rounds v / 2^s half up.
+``sat_u12`` clamps to 0 to 4095 and ``sat_s10`` to -512 to 511.
+
+Start unit
+^^^^^^^^^^
+
+A pixel is inside the region when x_first <= x <= x_last and
+y_first <= y <= y_last, compared as unsigned 12-bit values. An update opens
+when all of these hold:
+
+* the frame's arm bit is set,
+* the pixel is inside the region,
+* A is 0,
+* the 4-bit target gray T differs from G, or the frame's force bit is set.
+
+When an update opens, W becomes {T, R[11:9]}, P becomes 0, D becomes 0, A
+becomes 1 and G becomes T. The pixel is active in this frame when A is 1 after
+this step. An active pixel ignores its target gray.
+
+Waveform unit
+^^^^^^^^^^^^^
+
+An active pixel reads word {W, P[5:4]} (9 bits) of its lane's 512 x 32
+waveform table and takes the code C = word[2k+1:2k] with k = P[3:0].
+
+.. table::
+
+   ====  ============
+   C     drive
+   ====  ============
+   0     hold
+   1     +15 V
+   2     -15 V
+   3     end
+   ====  ============
+
+C is sent on the drive link, end included. When C is 3 or P is 63 the update
+closes: A becomes 0 and P keeps its value. Otherwise P becomes P + 1. A pixel
+that is not active sends 0 (hold) and reads no table.
+
+Model unit
+^^^^^^^^^^
+
+An active pixel reads word {C, R[11:9], Q[9:7] xor 4} (8 bits) of its lane's
+256 x 64 model table. Q[9:7] xor 4 is the charge knot in offset binary. Bits
+31:0 of the word hold temperature band 0 and bits 63:32 band 1. Within a band
+half h:
+
+.. table::
+
+   ==========  ========  ====================================
+   bits of h   name      coding
+   ==========  ========  ====================================
+   11:0        V         value at the knot, unsigned
+   21:12       S_R       change over one R cell, signed
+   31:22       S_Q       change over one Q cell, signed
+   ==========  ========  ====================================
+
+With the cell fractions f_R = R[8:0] (0 to 511) and f_Q = Q[6:0] (0 to 127),
+each band b gives
+
+.. code-block:: text
+
+   acc_b  = S_R,b * f_R + 4 * S_Q,b * f_Q                 (20 bits, signed)
+   band_b = sat_u12(V_b + ((acc_b + 256) >>> 9))
+
+and the two bands are blended by the frame's temperature weight w (8 bits,
+unsigned) into the new reflectance
+
+.. code-block:: text
+
+   diff = band_1 - band_0                                 (13 bits, signed)
+   R'   = sat_u12(band_0 + ((diff * w + 128) >>> 8))      (product 21 bits)
+
+Charge unit
+^^^^^^^^^^^
+
+An active pixel's charge follows a leaky integrator with the frame's leak
+coefficient k (8 bits, unsigned) and the frame's signed 8-bit step s[C] for
+its code:
+
+.. code-block:: text
+
+   leak = (Q * k + 128) >>> 8                             (product 18 bits)
+   Q'   = sat_s10(Q - leak + s[C])
+
+Resting pixel
+^^^^^^^^^^^^^
+
+The output record of an active pixel carries R', Q', the G and W of the start
+unit, the P and A of the waveform unit, and D = 0. A pixel that is not active
+keeps R, Q, G, W and P, leaves A at 0, and its dwell count becomes
+min(D + 1, 63). The reserved bits are returned as received in both cases.
+
+Frame settings
+--------------
+
+The host writes the region, temperature weight, leak coefficient, steps, arm
+and force into staging registers and then writes the commit bit. A frame's
+first beat reaches the start unit as follows:
+
+* With commit set, the staged set becomes the frame set and commit clears.
+  Arm and force of the frame set are the staged ones.
+* With commit clear, the frame set keeps its region, weight, leak and steps,
+  and its arm and force become 0.
+
+Arm and force therefore act in exactly the frame that takes a commit. An
+update opened in that frame then runs on through later frames as its record
+carries it. A write to any staging register clears commit, so only a commit
+written after the last staging write can take effect, and a set written over
+several accesses is never split across frames. After a core reset the frame
+set, the staging registers and commit are 0.
+
+Every stage that uses a setting holds its own copy. A frame-start marker
+travels with each beat, and each stage loads its copy from the stage before it
+when the marked beat enters. Beats of the previous frame still in the pipeline
+keep the previous frame's values, even when frames are one beat long.
+
+.. table::
+
+   ==============  ===========================  ========================
+   setting         used for the beat in stage   copies held
+   ==============  ===========================  ========================
+   region, arm,    0 (decided at edge 1)        frame set
+   force
+   leak k          3 (leak product)             stages 1 to 3
+   steps s         4 (charge sum)               stages 1 to 4
+   weight w        6 (blend product)            stages 1 to 6
+   ==============  ===========================  ========================
+
+Pipeline
+--------
+
+Edges are counted from the clock edge at which a beat is accepted (edge 0).
+Every stage moves on one global advance signal, so the lanes stay in step.
+
+.. table::
+
+   ====  ===============================================================
+   edge  work completed at this edge
+   ====  ===============================================================
+   0     record and target beats captured in the joined input slice
+   1     region compare and open decision; waveform address latched by
+         the waveform SRAM; record written to the lane's record buffer
+   2     waveform word captured beside the macro pins
+   3     code select and close decision; model address latched by the
+         model SRAM
+   4     model word captured beside the macro pins; drive codes enter the
+         drive output slice; leak product
+   5     slope products of both bands; charge sum, round and saturate
+   6     band sums, round and saturate
+   7     band difference times temperature weight
+   8     blend add, round and saturate; record read from the record
+         buffer, merged and written into the record output slice
+   ====  ===============================================================
+
+The output handshake can complete at edge 9, so the record-in to record-out
+latency is 9 core cycles without backpressure, against the limit of 10.
+Throughput is four pixels every cycle, 460.03 Mpix/s at 8.695 ns, with no
+bubble at line or frame ends.
+
+Record buffer
+^^^^^^^^^^^^^
+
+Each lane writes its whole record, as the start unit leaves it and with the
+resting dwell count already applied, once at edge 1 into a ten-entry circular
+buffer. Each entry has its own clock gate. The record is read back at edge 8,
+where the fields R, Q, P and A of an active pixel are replaced by the
+pipeline's and D is forced to 0. At most eight beats lie between edge 1 and
+edge 8, so ten entries never overflow. Only the fields that the units need
+travel in stage registers, and the stage banks after edge 1 load only for an
+active pixel. An idle or resting beat therefore clocks only the input and
+output slices, one buffer entry and the valid bits.
+
+Backpressure
+^^^^^^^^^^^^
+
+The record output slice and the drive output slice each hold two entries.
+Advance is high when both slices hold at most one entry, and is computed from
+their registered occupancy alone, so ``rec_out_tready`` and ``drv_ready``
+never reach a pipeline enable in the same cycle. With both outputs always
+ready each slice holds one entry and advance stays high.
+
+The record and target beats are accepted together. The joined input slice
+holds two entries and registers its space flag. Each stream's ready is that
+flag ANDed with the other stream's valid, so a record never waits inside the
+block for its target. A beat leaves the input slice on advance unless a bubble
+is being inserted for a host table access.
+
+A stalled SRAM stage issues no new read, and each macro holds its output until
+the capture register takes it.
+
+Host table access
+-----------------
+
+Table writes are broadcast to all four lanes, and table reads name one lane.
+Every table access is one self-contained 32-bit access. A model-table write
+drives the bit mask of one 32-bit half from address bit 0, so no half is staged
+across accesses.
+
+A table access takes one bubble, which the input slice inserts by withholding
+one beat on an advance. The access is issued to the waveform SRAMs at the edge
+at which the bubble enters stage 1, and to the model SRAMs at the edge at
+which it enters stage 3, so a pixel read and a host access never meet on one
+SRAM port. The beats accepted before the bubble read the old word and the
+beats after it the new one.
+
+A host read is captured one edge after its issue in the lane's own host
+capture register, whatever the advance signal, and the register file copies
+it one edge later. The pixel capture registers load only on advance, so a read
+during a stall disturbs no pixel. An issued access therefore acknowledges a
+fixed two core cycles after issue. When the synchronized request falls before
+the access is issued (a bubble can wait while the outputs stall), the core
+drops the access and the bubble passes on empty.
+
+Memories
+--------
+
+.. table::
+
+   ==========  ===============================  =================  ==================
+   table       macro                            size (um)          clock to data,
+                                                                   slow / fast (ns)
+   ==========  ===============================  =================  ==================
+   waveform    RM_IHPSG13_1P_512x32_c2_bm_bist  416.64 x 191.34    6.38 / 2.34
+   model       RM_IHPSG13_1P_256x64_c2_bm_bist  784.48 x 118.78    5.15 / 1.88
+   ==========  ===============================  =================  ==================
+
+Each lane has one of each. Each macro sits behind its own wrapper, which ties
+the BIST inputs off, ties A_DLY to 1, drives the bit mask and forces the memory
+enable low in test mode. Tables are not cleared by reset.
+
+A table write must complete as requested or not at all. The flops whose state
+selects a host access, its write enable and the address multiplexer (the
+access pending flags, the bubble request, the bubble position and the output
+slice occupancy behind advance) are cleared by a reset whose assertion is
+synchronized to ``core_clk``, so they change only just after a clock edge.
+The write address, data and mask come from holding registers without reset.
+A reset near an edge can then at most cancel a whole write, which the repeated
+access after the reset carries out. The macro model has no timing checks, so
+simulation cannot show this race, and the wrapper's structure is its check.
+
+Clocks, resets and crossings
+----------------------------
+
+.. table::
+
+   ===========  =========  ==================  ==========
+   clock        port       functional          scan shift
+   ===========  =========  ==================  ==========
+   core         core_clk   115 MHz (8.695 ns)  25 MHz
+   register     reg_clk    25 MHz, async       25 MHz
+   ===========  =========  ==================  ==========
+
+Uncertainty is 260 ps for setup and 50 ps for hold on every clock, with 5%
+derates on cells and nets. The modes are ``func`` and ``shift``. In ``shift``
+``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz.
+
+The resets ``core_rst_n`` and ``reg_rst_n`` are active low. Each is asserted
+asynchronously and released through a two-flop reset synchronizer in its own
+domain. The core domain also has a fully synchronized copy for the flops that
+select a table write. In test mode the reset pins reach the flops directly.
+
+Each reset must stay low for at least 160 ns (four ``reg_clk`` periods). For
+``reg_rst_n`` this covers the core's reaction to a falling request: the core
+sees the request fall within three core cycles, an access issued before that
+acknowledges two cycles after issue, and the acknowledge falls one cycle after
+the core sees the request low, which is at most 78 ns in all. For
+``core_rst_n`` it lets the register side see the core reset through its
+synchronizer.
+
+All programmable state lives in the core domain. The register port is bridged
+by a four-phase level handshake: a request level from ``reg_clk`` and an
+acknowledge level from ``core_clk``, each through a two-flop synchronizer.
+Address, write enable and write data are held in ``reg_clk`` holding
+registers, and read data in a ``core_clk`` register, each stable while the
+handshake qualifies it. The holding registers have no reset and load only when
+the register side accepts a request. Each side returns to idle only after it
+sees the other side idle. The core copies address and data into its own
+unreset registers when it takes the request. The core reset state crosses to
+``reg_clk`` through a synchronizer, and the register side takes no new request
+while it shows the core in reset. There are no other crossings.
+
+Clock gating
+------------
+
+Every pipeline bank is behind a clock gate (sg13g2_slgcp_1 in the
+``gsp_clock_gate`` wrapper, with ``scan_en`` on SCE). The enable of a bank is
+advance and the previous stage's valid bit, and for the banks after the
+waveform address also the previous stage's active flag. A bank that takes a
+host read adds the host token. Enables are computed one stage ahead from flops,
+because the drive class and the region compare settle late in the cycle and
+fan out widely. Configuration registers are gated by registered write strobes,
+and each record buffer entry by its own write select. Only the synchronizers
+and a few control flops run free.
+
+Scan
+----
+
+Full scan uses eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``. Chains 0 to
+6 hold the core domain and chain 7 the register domain, so no chain mixes
+clocks. Flops are swapped for scan flops after the floorplan and stitched by
+location after the first global placement. No chain ends on a synchronizer's
+first stage.
+
+Module plan
+-----------
+
+.. table::
+
+   ================  ==========================================================
+   module            contents
+   ================  ==========================================================
+   gsp               top: clock and reset wrappers, the units below, scan ports
+   gsp_stream_in     joined input slice, bubble insertion
+   gsp_frame         beat control pipeline, coordinates, frame set and its
+                     per-stage copies
+   gsp_lane          one lane: the four units, record buffer, two SRAM wrappers
+   gsp_start         region compare, open decision, waveform address
+   gsp_waveform      waveform capture, code select, close decision
+   gsp_model         model capture, slope products, band sums, blend
+   gsp_charge        leak product and charge sum
+   gsp_stream_out    record and drive output slices, advance
+   gsp_host_port     register side of the bridge
+   gsp_regs          core side of the bridge, register file, table sequencer
+   gsp_sram_wave     waveform macro wrapper
+   gsp_sram_model    model macro wrapper
+   gsp_clock_gate    clock gate wrapper
+   gsp_sync          two-flop synchronizer
+   gsp_reset_sync    reset synchronizer with test bypass
+   ================  ==========================================================
+
+The lane count is the parameter ``LANES``, 4 as planned.
