@@ -1,0 +1,58 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and the
+cases below were worked through it. A second reading of the plan added the
+cases D1 to D5. Each row gives the failing case, its severity, the fix now in
+the specification, and the testbench run or layout run that covers it. The
+testbench runs are named by their ``+test`` value.
+
+.. table::
+
+   ====  ==============================================  ========  ==================================================  ==================================
+   case  failing case                                    severity  fix                                                 covered by
+   ====  ==============================================  ========  ==================================================  ==================================
+   R1    A weight change between frames reaches the      serious   A frame-start marker travels with each beat, and    ``settings``
+         last beats of the previous frame, which are               each stage that uses a setting loads its own copy
+         still in the blend stages. Leak and steps                 when the marked beat arrives
+         fail the same way
+   R2    A region moved in two writes is split by a      serious   Settings are staged and taken only at a frame       ``settings``
+         frame that starts between them                            start with commit set, which then clears
+   R3    With the record carried as a shift through      serious   A ten-entry gated record buffer per lane, and       power runs ``idle``, ``partial``
+         eight stages, partial load is 50 to 65% of                stage banks gated by the active flag                and ``workload`` (not yet run on a
+         full load against the limit of 40%                                                                            netlist)
+   R4    A host table read riding a bubble loses its     serious   The read is captured at a fixed edge after issue,   ``tables``
+         word to the pixel behind it                               and the register file copies it one edge later
+   R5    A register-port reset lets a late acknowledge   serious   The core drops an unissued access when its          ``reg_reset``
+         of a waiting access complete the next request             synchronized request falls, an issued access
+                                                                   acknowledges at a fixed time, and the reset's
+                                                                   minimum length covers the core's reaction
+   R6    A repeated model write after a core reset       serious   Every table write is one self-contained 32-bit      ``core_reset``
+         writes a half that the reset cleared                      access with a half mask, and the read-data
+                                                                   register has no reset
+   R7    Records accepted ahead of their targets add     serious   Records and targets are accepted together           ``offset``
+         the gap to the latency, and a reset then
+         pairs pixels with the wrong targets
+   R8    A reset near a table-write edge writes a        minor     The flops that select a write are cleared by a      ``core_reset`` and the SRAM
+         partly cleared address                                    synchronous reset, and address and data come        wrapper's structure (the macro
+                                                                   from unreset holding registers                      model has no timing checks)
+   R9    TopMetal1 straps over the pin band alone        serious   Each macro gets VDD and VSS straps over both its    floorplan check and the first
+         leave every SRAM array unpowered                          pin band and its array band                         routed layout's grid check
+   R10   The size ceiling of 62,000 cells is twice the   none      Not adopted. The ceiling is the specification's,    cell count in the run records
+         planned 31,000                                            and the planned count is tracked against it
+   R11   The throughput goal equals the four-lane peak   minor     The workload run measures the steady window with    ``workload``
+         and leaves no margin                                      the outputs always ready, at the design's period
+   D1    A host read during a stall is captured in the   serious   Each lane has its own host capture register,        ``tables``
+         pixel capture register and overwrites the                 loaded at the fixed edge. Pixel capture
+         word of the active beat ahead of the bubble               registers load only on advance
+   D2    A reset that reaches the write-enable and       serious   The write enable and address select come from       ``core_reset`` and the wrapper's
+         address flops at slightly different times                 flops cleared by the fully synchronized reset.      structure
+         writes a wrong word                                       Address, data and mask have no reset
+   D3    A register-port reset clears the address and    serious   The register side's holding registers have no       ``reg_reset``
+         data of a write that the core still issues                reset and load only when a request is accepted
+   D4    A commit left pending from an earlier set       serious   A write to any staging register clears commit       ``settings``
+         lets a frame take a half-written set
+   D5    The lifetime of arm and force was open, and a   serious   Arm and force act in exactly the frame that takes   ``settings``
+         pixel could reopen without end                            a commit, and are 0 in later frames until the
+                                                                   next commit
+   ====  ==============================================  ========  ==================================================  ==================================
