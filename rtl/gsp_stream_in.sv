@@ -1,0 +1,99 @@
+module gsp_stream_in #(
+  parameter int LANES = 4
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  input  logic                  rec_in_tvalid,
+  output logic                  rec_in_tready,
+  input  logic [LANES*48-1:0]   rec_in_tdata,
+  input  logic                  rec_in_tlast,
+  input  logic                  rec_in_tuser,
+  input  logic                  tgt_tvalid,
+  output logic                  tgt_tready,
+  input  logic [LANES*4-1:0]    tgt_tdata,
+
+  input  logic                  advance,
+  input  logic                  bubble_req,
+  output logic [LANES*48-1:0]   head_record,
+  output logic [LANES*4-1:0]    head_target,
+  output logic                  head_last,
+  output logic                  head_first,
+  output logic                  beat_take,
+  output logic                  bubble_take
+);
+
+  localparam int BEAT = LANES * 52 + 2;
+
+  logic            space;
+  logic            head_valid;
+  logic            second_valid;
+  logic            accept;
+  logic            head_load;
+  logic            second_load;
+  logic            head_next;
+  logic            second_next;
+  logic [BEAT-1:0] in_beat;
+  logic [BEAT-1:0] head_beat;
+  logic [BEAT-1:0] second_beat;
+  logic            head_clk;
+  logic            second_clk;
+
+  // joined handshake
+  assign accept = space & rec_in_tvalid & tgt_tvalid;
+  assign rec_in_tready = space & tgt_tvalid;
+  assign tgt_tready = space & rec_in_tvalid;
+
+  assign beat_take = advance & head_valid & ~bubble_req;
+  assign bubble_take = advance & bubble_req;
+
+  // occupancy
+  assign head_next = second_valid | accept | (head_valid & ~beat_take);
+  assign second_next = head_valid & (second_valid ? ~beat_take : (accept & ~beat_take));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      second_valid <= 1'b0;
+      space <= 1'b0;
+    end else begin
+      head_valid <= head_next;
+      second_valid <= second_next;
+      space <= ~second_next;
+    end
+  end
+
+  // entries, each behind its own gate
+  assign in_beat = {rec_in_tuser, rec_in_tlast, tgt_tdata, rec_in_tdata};
+  assign head_load = (beat_take & second_valid) | (accept & (~head_valid | beat_take));
+  assign second_load = accept & head_valid & ~beat_take;
+
+  gsp_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  gsp_clock_gate u_second_gate (
+    .clk       (clk),
+    .enable    (second_load),
+    .scan_en   (scan_en),
+    .gated_clk (second_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_beat <= second_valid ? second_beat : in_beat;
+  end
+
+  always_ff @(posedge second_clk) begin
+    second_beat <= in_beat;
+  end
+
+  assign head_record = head_beat[LANES*48-1:0];
+  assign head_target = head_beat[LANES*52-1:LANES*48];
+  assign head_last = head_beat[BEAT-2];
+  assign head_first = head_beat[BEAT-1];
+
+endmodule
