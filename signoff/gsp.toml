@@ -19,3 +19,38 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# clock and reset crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_port.request", "u_regs.acknowledge", "u_regs.core_ready"]
+reason = "register port handshake levels, each through a two-flop gsp_sync: request into core_clk, acknowledge and the core reset state into reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_port.hold_we", "u_host_port.hold_addr", "u_host_port.hold_wdata"]
+reason = "held from the accepted request until the register side returns to idle; the core copies them when the synchronized request starts the access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+reason = "stable while acknowledge is 1; the register side copies it when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through gsp_reset_sync in the reset's own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds both resets inactive while it shifts"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the RTL ties scan_out low and reads no scan_in"
