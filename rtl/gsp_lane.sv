@@ -1,0 +1,387 @@
+module gsp_lane #(
+  parameter int LANE = 0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        test_mode,
+  input  logic        advance,
+  input  logic        in_valid,
+  input  logic [47:0] in_record,
+  input  logic [3:0]  in_target,
+  input  logic [9:0]  in_column,
+  input  logic [11:0] in_line,
+  input  logic [11:0] x_first,
+  input  logic [11:0] x_last,
+  input  logic [11:0] y_first,
+  input  logic [11:0] y_last,
+  input  logic        arm,
+  input  logic        force_open,
+  input  logic [7:0]  leak_s3,
+  input  logic [31:0] step_s4,
+  input  logic [7:0]  weight_s6,
+  input  logic        wave_issue,
+  input  logic        model_issue,
+  input  logic        host_we,
+  input  logic [8:0]  host_addr,
+  input  logic [31:0] host_wdata,
+  output logic [31:0] host_rdata,
+  output logic [1:0]  code_s3,
+  output logic [47:0] out_record
+);
+
+  localparam int ENTRIES = 10;
+
+  logic [7:1]         valid;
+  logic [7:1]         active;
+  logic [ENTRIES-1:0] write_pointer;
+  logic [ENTRIES-1:0] read_pointer;
+  logic               busy;
+
+  logic               clk_control;
+  logic               clk_s1;
+  logic               clk_s2;
+  logic               clk_s3;
+  logic               clk_s4;
+  logic               clk_s5;
+  logic               clk_s6;
+  logic               clk_s7;
+  logic               clk_host;
+  logic [ENTRIES-1:0] clk_entry;
+
+  logic               start_active;
+  logic [5:0]         start_phase;
+  logic [8:0]         start_wave_addr;
+  logic [47:0]        start_record;
+
+  logic [11:0]        reflectance_s1;
+  logic [9:0]         charge_s1;
+  logic [5:0]         phase_s1;
+  logic [11:0]        reflectance_s2;
+  logic [9:0]         charge_s2;
+  logic [5:0]         phase_s2;
+  logic [8:0]         fraction_r_s3;
+  logic [9:0]         charge_s3;
+  logic [8:0]         fraction_r_s4;
+  logic [9:0]         charge_s4;
+  logic [1:0]         code_s4;
+  logic [5:0]         phase_s4;
+  logic               running_s4;
+  logic [5:0]         phase_s5;
+  logic               running_s5;
+  logic [9:0]         charge_s6;
+  logic [5:0]         phase_s6;
+  logic               running_s6;
+  logic [9:0]         charge_s7;
+  logic [5:0]         phase_s7;
+  logic               running_s7;
+
+  logic [1:0]         code;
+  logic [1:0]         code_raw_s3;
+  logic [5:0]         phase_s3;
+  logic               running_s3;
+  logic [9:0]         charge_s5;
+  logic [11:0]        reflectance_new;
+
+  logic               wave_enable;
+  logic               wave_write;
+  logic [8:0]         wave_addr;
+  logic [31:0]        wave_rdata;
+  logic               model_enable;
+  logic               model_write;
+  logic [7:0]         model_addr;
+  logic [63:0]        model_rdata;
+
+  logic               wave_read;
+  logic               model_read;
+  logic               model_half;
+
+  logic [47:0]        selected [ENTRIES];
+  logic [47:0]        entry;
+
+  // start unit
+  gsp_start u_start (
+    .record       (in_record),
+    .target       (in_target),
+    .x            ({in_column, 2'(LANE)}),
+    .y            (in_line),
+    .x_first      (x_first),
+    .x_last       (x_last),
+    .y_first      (y_first),
+    .y_last       (y_last),
+    .arm          (arm),
+    .force_open   (force_open),
+    .active       (start_active),
+    .phase        (start_phase),
+    .wave_addr    (start_wave_addr),
+    .start_record (start_record)
+  );
+
+  // valid and active bits, buffer pointers
+  assign busy = |valid;
+
+  gsp_clock_gate u_gate_control (
+    .clk       (clk),
+    .enable    (in_valid | (advance & busy)),
+    .scan_en   (scan_en),
+    .gated_clk (clk_control)
+  );
+
+  always_ff @(posedge clk_control or negedge rst_n) begin
+    if (!rst_n) begin
+      valid         <= '0;
+      active        <= '0;
+      write_pointer <= ENTRIES'(1);
+      read_pointer  <= ENTRIES'(1);
+    end else begin
+      if (advance) begin
+        valid  <= {valid[6:1], in_valid};
+        active <= {active[6:1], in_valid & start_active};
+      end
+      if (in_valid) begin
+        write_pointer <= {write_pointer[ENTRIES-2:0], write_pointer[ENTRIES-1]};
+      end
+      if (advance & valid[7]) begin
+        read_pointer <= {read_pointer[ENTRIES-2:0], read_pointer[ENTRIES-1]};
+      end
+    end
+  end
+
+  // record buffer
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    gsp_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (in_valid & write_pointer[i]),
+      .scan_en   (scan_en),
+      .gated_clk (clk_entry[i])
+    );
+
+    logic [47:0] data;
+
+    always_ff @(posedge clk_entry[i]) begin
+      data <= start_record;
+    end
+
+    assign selected[i] = {48{read_pointer[i]}} & data;
+  end
+
+  always_comb begin
+    entry = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      entry = entry | selected[i];
+    end
+  end
+
+  // gate stage 1 on arm or A of the incoming record. the open decision
+  // settles too late for a gate enable, and a beat with neither can't be active.
+  gsp_clock_gate u_gate_s1 (
+    .clk       (clk),
+    .enable    (in_valid & (arm | in_record[39])),
+    .scan_en   (scan_en),
+    .gated_clk (clk_s1)
+  );
+
+  always_ff @(posedge clk_s1) begin
+    reflectance_s1 <= in_record[11:0];
+    charge_s1      <= in_record[21:12];
+    phase_s1       <= start_phase;
+  end
+
+  // waveform table
+  assign wave_enable = (in_valid & start_active) | wave_issue;
+  assign wave_write  = wave_issue & host_we;
+  assign wave_addr   = wave_issue ? host_addr : start_wave_addr;
+
+  gsp_sram_wave u_sram_wave (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .enable    (wave_enable),
+    .write     (wave_write),
+    .addr      (wave_addr),
+    .wdata     (host_wdata),
+    .rdata     (wave_rdata)
+  );
+
+  // stage 2
+  gsp_clock_gate u_gate_s2 (
+    .clk       (clk),
+    .enable    (advance & active[1]),
+    .scan_en   (scan_en),
+    .gated_clk (clk_s2)
+  );
+
+  always_ff @(posedge clk_s2) begin
+    reflectance_s2 <= reflectance_s1;
+    charge_s2      <= charge_s1;
+    phase_s2       <= phase_s1;
+  end
+
+  // waveform unit
+  gsp_clock_gate u_gate_s3 (
+    .clk       (clk),
+    .enable    (advance & active[2]),
+    .scan_en   (scan_en),
+    .gated_clk (clk_s3)
+  );
+
+  gsp_waveform u_waveform (
+    .clk_s2     (clk_s2),
+    .clk_s3     (clk_s3),
+    .word       (wave_rdata),
+    .phase_s2   (phase_s2),
+    .code       (code),
+    .code_s3    (code_raw_s3),
+    .phase_s3   (phase_s3),
+    .running_s3 (running_s3)
+  );
+
+  assign code_s3 = active[3] ? code_raw_s3 : 2'd0;
+
+  always_ff @(posedge clk_s3) begin
+    fraction_r_s3 <= reflectance_s2[8:0];
+    charge_s3     <= charge_s2;
+  end
+
+  // model table
+  assign model_enable = (advance & active[2]) | model_issue;
+  assign model_write  = model_issue & host_we;
+  assign model_addr   = model_issue ? host_addr[8:1] : {code, reflectance_s2[11:9], charge_s2[9:7] ^ 3'b100};
+
+  gsp_sram_model u_sram_model (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .enable    (model_enable),
+    .write     (model_write),
+    .half      (host_addr[0]),
+    .addr      (model_addr),
+    .wdata     (host_wdata),
+    .rdata     (model_rdata)
+  );
+
+  // stage 4
+  gsp_clock_gate u_gate_s4 (
+    .clk       (clk),
+    .enable    (advance & active[3]),
+    .scan_en   (scan_en),
+    .gated_clk (clk_s4)
+  );
+
+  always_ff @(posedge clk_s4) begin
+    fraction_r_s4 <= fraction_r_s3;
+    charge_s4     <= charge_s3;
+    code_s4       <= code_raw_s3;
+    phase_s4      <= phase_s3;
+    running_s4    <= running_s3;
+  end
+
+  // stages 5 to 7
+  gsp_clock_gate u_gate_s5 (
+    .clk       (clk),
+    .enable    (advance & active[4]),
+    .scan_en   (scan_en),
+    .gated_clk (clk_s5)
+  );
+
+  gsp_clock_gate u_gate_s6 (
+    .clk       (clk),
+    .enable    (advance & active[5]),
+    .scan_en   (scan_en),
+    .gated_clk (clk_s6)
+  );
+
+  gsp_clock_gate u_gate_s7 (
+    .clk       (clk),
+    .enable    (advance & active[6]),
+    .scan_en   (scan_en),
+    .gated_clk (clk_s7)
+  );
+
+  always_ff @(posedge clk_s5) begin
+    phase_s5   <= phase_s4;
+    running_s5 <= running_s4;
+  end
+
+  always_ff @(posedge clk_s6) begin
+    charge_s6  <= charge_s5;
+    phase_s6   <= phase_s5;
+    running_s6 <= running_s5;
+  end
+
+  always_ff @(posedge clk_s7) begin
+    charge_s7  <= charge_s6;
+    phase_s7   <= phase_s6;
+    running_s7 <= running_s6;
+  end
+
+  // charge unit
+  gsp_charge u_charge (
+    .clk_s4    (clk_s4),
+    .clk_s5    (clk_s5),
+    .charge_s3 (charge_s3),
+    .leak_s3   (leak_s3),
+    .charge_s4 (charge_s4),
+    .code_s4   (code_s4),
+    .step_s4   (step_s4),
+    .charge_s5 (charge_s5)
+  );
+
+  // model unit
+  gsp_model u_model (
+    .clk_s4        (clk_s4),
+    .clk_s5        (clk_s5),
+    .clk_s6        (clk_s6),
+    .clk_s7        (clk_s7),
+    .word          (model_rdata),
+    .fraction_r_s4 (fraction_r_s4),
+    .fraction_q_s4 (charge_s4[6:0]),
+    .weight_s6     (weight_s6),
+    .reflectance   (reflectance_new)
+  );
+
+  // merge with the record buffer
+  always_comb begin
+    out_record = entry;
+    if (active[7]) begin
+      out_record[11:0]  = reflectance_new;
+      out_record[21:12] = charge_s7;
+      out_record[38:33] = phase_s7;
+      out_record[39]    = running_s7;
+      out_record[45:40] = 6'd0;
+    end
+  end
+
+  // host reads
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wave_read  <= 1'b0;
+      model_read <= 1'b0;
+    end else begin
+      wave_read  <= wave_issue & ~host_we;
+      model_read <= model_issue & ~host_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (model_issue) begin
+      model_half <= host_addr[0];
+    end
+  end
+
+  gsp_clock_gate u_gate_host (
+    .clk       (clk),
+    .enable    (wave_read | model_read),
+    .scan_en   (scan_en),
+    .gated_clk (clk_host)
+  );
+
+  always_ff @(posedge clk_host) begin
+    if (wave_read) begin
+      host_rdata <= wave_rdata;
+    end else if (model_half) begin
+      host_rdata <= model_rdata[63:32];
+    end else begin
+      host_rdata <= model_rdata[31:0];
+    end
+  end
+
+endmodule
