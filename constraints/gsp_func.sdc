@@ -26,48 +26,48 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load -pin_load 0.010 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival core_clk]
-set reg [at_mean_arrival reg_clk]
+set core_arrival [at_mean_arrival core_clk]
+set reg_arrival [at_mean_arrival reg_clk]
 
 # record and target streams
 set stream_inputs [get_ports {rec_in_tvalid rec_in_tdata[*] rec_in_tlast rec_in_tuser tgt_tvalid tgt_tdata[*] rec_out_tready}]
 set stream_outputs [get_ports {rec_in_tready tgt_tready rec_out_tvalid rec_out_tdata[*] rec_out_tlast rec_out_tuser}]
-set_input_delay {*}$core -max 3.5 $stream_inputs
-set_input_delay {*}$core -min 0.0 $stream_inputs
-set_output_delay {*}$core -max 3.5 $stream_outputs
-set_output_delay {*}$core -min 0.0 $stream_outputs
+set_input_delay {*}$core_arrival -max 3.5 $stream_inputs
+set_input_delay {*}$core_arrival -min 0.0 $stream_inputs
+set_output_delay {*}$core_arrival -max 3.5 $stream_outputs
+set_output_delay {*}$core_arrival -min 0.0 $stream_outputs
 
 # The joined ready terms run from each tvalid pin through one gate to the other stream's tready
 # pin. They stay timed port to port inside the 1.4 ns that the two budgets leave.
 
 # drive link
-set_input_delay {*}$core -max 4.5 [get_ports drv_ready]
-set_input_delay {*}$core -min 0.0 [get_ports drv_ready]
-set_output_delay {*}$core -max 4.5 [get_ports {drv_valid drv_data[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {drv_valid drv_data[*]}]
+set_input_delay {*}$core_arrival -max 4.5 [get_ports drv_ready]
+set_input_delay {*}$core_arrival -min 0.0 [get_ports drv_ready]
+set_output_delay {*}$core_arrival -max 4.5 [get_ports {drv_valid drv_data[*]}]
+set_output_delay {*}$core_arrival -min 0.0 [get_ports {drv_valid drv_data[*]}]
 
 # register port
 set reg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_input_delay {*}$reg -max 20.0 $reg_inputs
-set_input_delay {*}$reg -min 0.0 $reg_inputs
-set_output_delay {*}$reg -max 20.0 $reg_outputs
-set_output_delay {*}$reg -min 0.0 $reg_outputs
+set_input_delay {*}$reg_arrival -max 20.0 $reg_inputs
+set_input_delay {*}$reg_arrival -min 0.0 $reg_inputs
+set_output_delay {*}$reg_arrival -max 20.0 $reg_outputs
+set_output_delay {*}$reg_arrival -min 0.0 $reg_outputs
 
 # scan and test ports
 set core_scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core -max [expr {0.5 * $core_period}] $core_scan_inputs
-set_input_delay {*}$core -min 0.0 $core_scan_inputs
-set_output_delay {*}$core -max [expr {0.5 * $core_period}] $core_scan_outputs
-set_output_delay {*}$core -min 0.0 $core_scan_outputs
+set_input_delay {*}$core_arrival -max [expr {0.5 * $core_period}] $core_scan_inputs
+set_input_delay {*}$core_arrival -min 0.0 $core_scan_inputs
+set_output_delay {*}$core_arrival -max [expr {0.5 * $core_period}] $core_scan_outputs
+set_output_delay {*}$core_arrival -min 0.0 $core_scan_outputs
 
 # scan_en and test_mode are timed on core_clk alone. Their paths into the register-port domain
 # fall under the crossing bound below.
-set_input_delay {*}$reg -max [expr {0.5 * $reg_period}] [get_ports scan_in[7]]
-set_input_delay {*}$reg -min 0.0 [get_ports scan_in[7]]
-set_output_delay {*}$reg -max [expr {0.5 * $reg_period}] [get_ports scan_out[7]]
-set_output_delay {*}$reg -min 0.0 [get_ports scan_out[7]]
+set_input_delay {*}$reg_arrival -max [expr {0.5 * $reg_period}] [get_ports scan_in[7]]
+set_input_delay {*}$reg_arrival -min 0.0 [get_ports scan_in[7]]
+set_output_delay {*}$reg_arrival -max [expr {0.5 * $reg_period}] [get_ports scan_out[7]]
+set_output_delay {*}$reg_arrival -min 0.0 [get_ports scan_out[7]]
 
 # resets
 # Both resets are asserted asynchronously and released through a synchronizer in their own

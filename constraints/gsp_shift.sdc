@@ -27,16 +27,16 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load -pin_load 0.010 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival core_clk]
-set reg [at_mean_arrival reg_clk]
+set core_arrival [at_mean_arrival core_clk]
+set reg_arrival [at_mean_arrival reg_clk]
 
 # core_clk ports
 set core_inputs [get_ports {rec_in_tvalid rec_in_tdata[*] rec_in_tlast rec_in_tuser tgt_tvalid tgt_tdata[*] rec_out_tready drv_ready scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_outputs [get_ports {rec_in_tready tgt_tready rec_out_tvalid rec_out_tdata[*] rec_out_tlast rec_out_tuser drv_valid drv_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core -max $port_budget $core_inputs
-set_input_delay {*}$core -min 0.0 $core_inputs
-set_output_delay {*}$core -max $port_budget $core_outputs
-set_output_delay {*}$core -min 0.0 $core_outputs
+set_input_delay {*}$core_arrival -max $port_budget $core_inputs
+set_input_delay {*}$core_arrival -min 0.0 $core_inputs
+set_output_delay {*}$core_arrival -max $port_budget $core_outputs
+set_output_delay {*}$core_arrival -min 0.0 $core_outputs
 
 # The tester treats the stream pins as static in shift, and the two joined ready terms have no
 # time left once both 20 ns budgets are taken. No scan data passes them, so only these two
@@ -46,10 +46,10 @@ set_false_path -from [get_ports {rec_in_tvalid tgt_tvalid}] -to [get_ports {rec_
 # reg_clk ports
 set reg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[7]}]
 set reg_outputs [get_ports {reg_ack reg_rdata[*] scan_out[7]}]
-set_input_delay {*}$reg -max $port_budget $reg_inputs
-set_input_delay {*}$reg -min 0.0 $reg_inputs
-set_output_delay {*}$reg -max $port_budget $reg_outputs
-set_output_delay {*}$reg -min 0.0 $reg_outputs
+set_input_delay {*}$reg_arrival -max $port_budget $reg_inputs
+set_input_delay {*}$reg_arrival -min 0.0 $reg_inputs
+set_output_delay {*}$reg_arrival -max $port_budget $reg_outputs
+set_output_delay {*}$reg_arrival -min 0.0 $reg_outputs
 
 # resets
 # In test mode the reset pins drive the flops' clears directly. The tester holds them still
