@@ -27,7 +27,19 @@ module gsp_reset_sync (
   end
 
   // test mode bypass
-  assign rst_n = test_mode ? rst_in_n : released;
-  assign rst_sync_n = test_mode ? rst_in_n : released_sync;
+  // Kit multiplexers keep the select from glitching a reset built of loose gates.
+  sg13g2_mux2_1 u_rst_mux (
+    .A0 (released),
+    .A1 (rst_in_n),
+    .S  (test_mode),
+    .X  (rst_n)
+  );
+
+  sg13g2_mux2_1 u_rst_sync_mux (
+    .A0 (released_sync),
+    .A1 (rst_in_n),
+    .S  (test_mode),
+    .X  (rst_sync_n)
+  );
 
 endmodule
