@@ -33,7 +33,7 @@ module gsp #(
 
   input  logic                  scan_en,
   input  logic                  test_mode,
-  // scan chains are stitched after placement, so the RTL leaves scan_in open
+  // scan_in stays open until the chains are stitched after placement
   // verilator lint_off UNUSEDSIGNAL
   input  logic [7:0]            scan_in,
   // verilator lint_on UNUSEDSIGNAL

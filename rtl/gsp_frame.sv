@@ -185,7 +185,7 @@ module gsp_frame (
   assign first_s7 = first[7];
 
   // per-stage copies
-  // The frame set serves as the stage 1 copy, because both load only as a frame's first beat enters.
+  // the frame set serves as the stage 1 copy because both load only as a frame's first beat enters
   gsp_clock_gate u_copy_s2_gate (
     .clk       (clk),
     .enable    (advance & first[1]),

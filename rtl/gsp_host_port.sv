@@ -63,7 +63,7 @@ module gsp_host_port (
   end
 
   // holding registers
-  // They have no reset, so a port reset cannot alter a write that the core still issues.
+  // no reset here, to keep a port reset from altering a write that the core still issues
   gsp_clock_gate u_hold_gate (
     .clk       (clk),
     .enable    (accept),

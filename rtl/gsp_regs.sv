@@ -185,7 +185,7 @@ module gsp_regs #(
   end
 
   // table access
-  // These flops select the macro write enable and address, so they clear only just after an edge.
+  // these flops select the macro write enable and address and must clear only just after an edge
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       bubble_req <= 1'b0;

@@ -27,7 +27,7 @@ module gsp_reset_sync (
   end
 
   // test mode bypass
-  // Kit multiplexers keep the select from glitching a reset built of loose gates.
+  // kit multiplexer cells, because a select built of loose gates can glitch the reset
   sg13g2_mux2_1 u_rst_mux (
     .A0 (released),
     .A1 (rst_in_n),

@@ -66,7 +66,7 @@ module gsp_stream_out #(
   assign drive_pop = drv_valid & drv_ready;
 
   // occupancy
-  // Advance times the table writes, so the occupancy clears only just after an edge.
+  // advance times the table writes, which is why the occupancy clears only just after an edge
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       record_head_valid <= 1'b0;
