@@ -1,0 +1,85 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+BUILD := build/gsp
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/gsp_func.sdc
+SHIFT_SDC := constraints/gsp_shift.sdc
+
+# content stamps
+# Each stage depends on a file of sha256 sums of its inputs and the tool versions, which is
+# rewritten only when one of them changes. A stage is then redone when its inputs' content
+# changes, whatever their dates.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(TOOL_VERSIONS)"; } >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/gsp.v
+SYNTH_SDC := $(SYNTH_DIR)/gsp.sdc
+
+$(SYNTH_DIR)/inputs.sha256: design.json $(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$(content_stamp)
+
+$(SYNTH_NETLIST) $(SYNTH_SDC) &: $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH_RUN) $(SYNTH_DIR) $(FUNC_SDC) $(SYNTH_THREADS) $(RTL) >$(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	cp $(FUNC_SDC) $(SYNTH_SDC)
+	cat $(SYNTH_DIR)/summary.txt
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
+
+# layout
+include flow/flow.mk
+
+# equivalence
+# The flow names its last netlist in FLOW_NETLIST. The proof then covers that netlist against the RTL.
+FLOW_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR := $(BUILD)/equiv
+
+$(EQUIV_DIR)/inputs.sha256: $(FLOW_NETLIST) $(SYNTH_NETLIST) $(RTL) tools/equiv.sh tools/scan_outputs_as_wires.py tools/tools.mk FORCE
+	$(content_stamp)
+
+$(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
+	rm -f $@
+	$(EQUIV_RUN) $(FLOW_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR) $(RTL)
+	touch $@
+
+.PHONY: equiv
+equiv: $(EQUIV_DIR)/pass
+
+# sign-off
+EARLY_INPUT ?= $(SYNTH_NETLIST)
+
+.PHONY: early signoff-ci signoff
+early: $(EARLY_INPUT)
+	signoff run signoff/gsp.toml --early $(EARLY_INPUT)
+
+signoff-ci:
+	signoff run signoff/gsp.toml --only lock,design,bench
+
+signoff: all
+	signoff run signoff/gsp.toml
+
+# landing
+.PHONY: all ci ci-flow clean
+all: synth $(FLOW_TARGETS) equiv
+
+ci-flow: $(FLOW_CI_TARGETS) equiv
+
+ci: signoff-ci ci-flow early
+
+clean:
+	rm -rf $(BUILD) build/signoff
