@@ -1,0 +1,83 @@
+# libraries
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set model_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set wave_master RM_IHPSG13_1P_512x32_c2_bm_bist
+set macro_lefs [list $kit/sg13g2_sram/lef/$model_master.lef $kit/sg13g2_sram/lef/$wave_master.lef]
+set slow_libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/${model_master}_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/${wave_master}_slow_1p08V_125C.lib]
+set rc_script $platform/setRC.tcl
+
+# floorplan
+set utilization 0.54
+set aspect_ratio 1.6
+set lanes 4
+set lane_pattern {g_lane\\?\[([0-9]+)\\?\]}
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set die_margin {10.08 11.34}
+# Share of the scanned cell area that the clock tree, the scan enable tree, port buffers and
+# repair are expected to add after the floorplan.
+set later_cells 0.08
+
+# macros
+set model_orient R90
+set wave_orient R270
+set back_gap 10.0
+set channel_width 150.0
+set macro_halo {10.0 5.0}
+
+# tracks
+# Metal1 to Metal5 run on the cells' own grid. TopMetal2 gets no tracks, so nothing routes there.
+set track_x_pitch 0.48
+set track_y_pitch 0.42
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set top_layer TopMetal1
+
+# pins
+set pin_file flow/gsp.pins
+set pin_pitch {south 4.32 north 4.32 west 3.36}
+set pin_layers {Metal2 Metal3 Metal4 Metal5}
+set west_pin_start 20.16
+
+# scan
+set scan_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set core_clock core_clk
+set reg_clock reg_clk
+set core_chains 7
+set reg_chain 7
+set chain_column 20.0
+set scan_enable scan_en
+set tree_fanout 8
+set tree_buffer sg13g2_buf_4
+
+# power grid
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 4.0
+set strap_spacing 2.0
+set strap_pitch 80.0
+# depth of the VDD! stripes from a macro's pin edge
+set pin_band 38.825
+
+# placement
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+set place_density 0.45
+set dont_use_cells {
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlygate* sg13g2_dlh* sg13g2_dll*
+    sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
+}
+
+# picture
+set picture_resolution 1.0
