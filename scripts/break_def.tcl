@@ -1,0 +1,33 @@
+lassign $argv source target fault
+
+set file [open $source]
+set text [read $file]
+close $file
+
+switch $fault {
+    flip {
+        # lane 1's model table mirrored, so its bits run north to south
+        set pattern {(- g_lane\\\[1\\\]\.u_lane\.u_sram_model\.u_macro \S+ \+ FIXED \( \d+ \d+ \) )W ;}
+        set count [regsub $pattern $text {\1FW ;} text]
+    }
+    swap {
+        # the first two south pins exchanged
+        set first {(- rec_in_tdata\[0\] \+ NET [^;]*\+ (?:PLACED|FIXED) \( )(\d+ \d+)( \))}
+        set second {(- rec_in_tdata\[1\] \+ NET [^;]*\+ (?:PLACED|FIXED) \( )(\d+ \d+)( \))}
+        regexp $first $text -> - first_place
+        regexp $second $text -> - second_place
+        set count [regsub $first $text "\\1$second_place\\3" text]
+        incr count [regsub $second $text "\\1$first_place\\3" text]
+        set count [expr {$count == 2}]
+    }
+    default {
+        error "unknown fault $fault"
+    }
+}
+if {$count != 1} {
+    error "$source does not hold what the fault $fault changes"
+}
+
+set file [open $target w]
+puts -nonewline $file $text
+close $file

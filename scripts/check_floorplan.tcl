@@ -1,0 +1,523 @@
+source flow/settings.tcl
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+read_def $::env(PLACED_DEF)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+set failures 0
+
+proc result {rule ok text} {
+    global failures
+    if {$ok} {
+        puts "PASS $rule: $text"
+    } else {
+        puts "FAIL $rule: $text"
+        incr failures
+    }
+}
+
+proc um {value} {
+    global units
+    return [expr {double($value) / $units}]
+}
+
+proc overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+proc box {shape} {
+    return [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+}
+
+proc outputs {inst} {
+    lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}
+}
+
+proc inputs {inst} {
+    lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
+}
+
+proc repeater {inst} {
+    return [expr {[llength [inputs $inst]] == 1 && [llength [outputs $inst]] == 1
+        && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]}]
+}
+
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_box [box $core]
+set die_box [box $die]
+
+# settings
+result settings [expr {$max_routing_layer eq $top_layer && $strap_layer eq $top_layer
+    && $top_layer eq "TopMetal1"}] "routing and supply layers end at $top_layer"
+result settings [expr {[llength [lsearch -all -inline -not -regexp $pin_layers {^Metal[2-5]$}]] == 0}] \
+    "pin layers $pin_layers"
+result settings [expr {$core_chains == 7 && $reg_chain == 7 && $tree_fanout <= 8}] \
+    "$core_chains core chains, register chain $reg_chain, fanout $tree_fanout"
+
+# outline
+set width [um [$core dx]]
+set height [um [$core dy]]
+result outline [expr {abs($width / $height - $aspect_ratio) < 0.05}] \
+    [format "core %.2f x %.2f um, aspect %.3f" $width $height [expr {$width / $height}]]
+
+# utilization at the floorplan
+set file [open $::env(FLOORPLAN_DEF)]
+set text [read $file]
+close $file
+set components [string range $text [string first "\nCOMPONENTS" $text] [string first "\nEND COMPONENTS" $text]]
+set area 0.0
+set count 0
+foreach {- name master} [regexp -all -inline -line {^\s*- (\S+) (\S+)} $components] {
+    set cell [$db findMaster $master]
+    if {$cell eq "NULL"} {
+        result utilization 0 "unknown master $master"
+        continue
+    }
+    set area [expr {$area + [um [$cell getWidth]] * [um [$cell getHeight]]}]
+    incr count
+}
+set used [expr {100 * $area / ($width * $height)}]
+set target [expr {100 * $utilization}]
+result utilization [expr {$count > 0 && $used >= $target - 3 && $used <= $target + 1}] \
+    [format "%.1f%% of the core at the floorplan, target %.0f%%" $used $target]
+
+# macros
+set slice [expr {[$core dx] / $lanes}]
+set macros [dict create]
+set cells {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock]} {
+        lappend cells $inst
+        continue
+    }
+    if {![regexp $lane_pattern [$inst getName] -> lane]} {
+        result macros 0 "[$inst getName] has no lane index"
+        continue
+    }
+    set kind [expr {$master eq $model_master ? "model" : $master eq $wave_master ? "wave" : "other"}]
+    dict set macros $lane $kind $inst
+}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    foreach kind {model wave} {
+        if {![dict exists $macros $lane $kind]} {
+            result macros 0 "lane $lane has no $kind macro"
+            dict set macros $lane $kind NULL
+        }
+    }
+}
+
+proc pin_side {inst} {
+    set box [$inst getBBox]
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        set pin [$iterm getBBox]
+        set x [expr {$x + ([$pin xMin] + [$pin xMax]) / 2.0}]
+        set y [expr {$y + ([$pin yMin] + [$pin yMax]) / 2.0}]
+        incr count
+    }
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+    set distances [list \
+        east [expr {[$box xMax] - $x}] west [expr {$x - [$box xMin]}] \
+        north [expr {[$box yMax] - $y}] south [expr {$y - [$box yMin]}]]
+    return [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+}
+
+set keepouts {}
+lassign $macro_halo halo_x halo_y
+dict for {lane pair} $macros {
+    set model [dict get $pair model]
+    set wave [dict get $pair wave]
+    if {$model eq "NULL" || $wave eq "NULL"} continue
+    set slice_x0 [expr {[$core xMin] + $lane * $slice}]
+    set slice_x1 [expr {$slice_x0 + $slice}]
+    foreach {kind inst orient side} [list model $model $model_orient east wave $wave $wave_orient west] {
+        set b [$inst getBBox]
+        set name [$inst getName]
+        result macros [expr {[$b xMin] >= $slice_x0 && [$b xMax] <= $slice_x1 && [$b yMax] == [$core yMax]}] \
+            "$name in slice $lane against the north edge"
+        result macros [expr {[$inst getOrient] eq $orient}] "$name is [$inst getOrient], wants $orient"
+        result macros [expr {[pin_side $inst] eq $side}] "$name has its pins on the [pin_side $inst] edge"
+        lappend keepouts [list [expr {[$b xMin] - round($halo_x * $units)}] [expr {[$b yMin] - round($halo_y * $units)}] \
+            [expr {[$b xMax] + round($halo_x * $units)}] [expr {[$b yMax] + round($halo_y * $units)}]]
+    }
+    set channel [um [expr {[[$wave getBBox] xMin] - [[$model getBBox] xMax]}]]
+    result macros [expr {abs($channel - $channel_width) <= 0.1 * $channel_width}] \
+        [format "lane %d channel %.2f um" $lane $channel]
+    dict set macros $lane channel [list [[$model getBBox] xMax] [[$wave getBBox] xMin]]
+}
+
+# keep-outs
+set intruders {}
+foreach inst $cells {
+    set b [box [$inst getBBox]]
+    foreach keepout $keepouts {
+        if {[overlaps $b $keepout]} {
+            lappend intruders [$inst getName]
+            break
+        }
+    }
+}
+result keepouts [expr {[llength $intruders] == 0}] \
+    "[llength $intruders] cells inside a macro keep-out [lrange $intruders 0 4]"
+set blocked 0
+foreach blockage [$block getBlockages] {
+    incr blocked
+}
+result keepouts [expr {$blocked >= $lanes + 1}] "$blocked placement blockages behind the macros"
+
+# pins
+set listed [dict create]
+set order {}
+set file [open $pin_file]
+while {[gets $file line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    lassign $line edge layer group port
+    dict set listed $port [list $edge $layer $group]
+    lappend order $port
+}
+close $file
+set last [dict create]
+set misplaced {}
+foreach port $order {
+    lassign [dict get $listed $port] edge layer group
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        lappend misplaced "$port missing"
+        continue
+    }
+    set pins [$bterm getBPins]
+    if {[llength $pins] != 1 || [llength [[lindex $pins 0] getBoxes]] != 1} {
+        lappend misplaced "$port has [llength $pins] pins"
+        continue
+    }
+    set shape [lindex [[lindex $pins 0] getBoxes] 0]
+    lassign [box $shape] x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    switch $edge {
+        south {set on_edge [expr {$y0 == [$die yMin]}]; set along $x}
+        north {set on_edge [expr {$y1 == [$die yMax]}]; set along $x}
+        west {set on_edge [expr {$x0 == [$die xMin]}]; set along $y}
+        default {set on_edge 0; set along 0}
+    }
+    if {!$on_edge || [[$shape getTechLayer] getName] ne $layer} {
+        lappend misplaced "$port off the $edge edge or not on $layer"
+    }
+    if {[dict exists $last $edge] && $along <= [dict get $last $edge]} {
+        lappend misplaced "$port out of order on the $edge edge"
+    }
+    dict set last $edge $along
+    if {[regexp {^lane([0-9]+)$} $group -> lane] && [dict exists $macros $lane channel]} {
+        lassign [dict get $macros $lane channel] channel_x0 channel_x1
+        if {$x < $channel_x0 || $x > $channel_x1} {
+            lappend misplaced "$port not above the channel of lane $lane"
+        }
+    }
+    if {$group eq "centre" && abs($x - ([$die xMin] + [$die xMax]) / 2) > 10 * $units} {
+        lappend misplaced "$port not at the centre of the north edge"
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && ![dict exists $listed [$bterm getName]]} {
+        lappend misplaced "[$bterm getName] not in $pin_file"
+    }
+}
+result pins [expr {[llength $misplaced] == 0}] \
+    "[llength $order] pins against $pin_file [lrange $misplaced 0 4]"
+
+# layers
+set top_level [[[$db getTech] findLayer $top_layer] getRoutingLevel]
+set high {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach shape [$bpin getBoxes] {
+            if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+                lappend high "pin [$bterm getName]"
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getBlockVia]
+                }
+                set level [[$via getTopLayer] getRoutingLevel]
+            } else {
+                set level [[$shape getTechLayer] getRoutingLevel]
+            }
+            if {$level > $top_level} {
+                lappend high "supply wire of [$net getName]"
+            }
+        }
+    }
+}
+foreach grid [$block getTrackGrids] {
+    if {[[$grid getTechLayer] getRoutingLevel] > $top_level} {
+        lappend high "tracks on [[$grid getTechLayer] getName]"
+    }
+}
+result layers [expr {[llength $high] == 0}] "nothing above $top_layer [lrange [lsort -unique $high] 0 4]"
+
+# macro supplies
+# Every stripe of every supply pin of every macro must carry a via from Metal4 of its own net.
+set vias [dict create]
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        result supplies 0 "no net $name"
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {![$shape isVia]} continue
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getBlockVia]
+            }
+            if {[[$via getBottomLayer] getName] ne "Metal4"} continue
+            set b [box $shape]
+            set bucket [expr {[lindex $b 1] / (20 * $units)}]
+            dict lappend vias "$name $bucket" $b
+        }
+    }
+}
+set pins 0
+set connected_pins 0
+set stripes 0
+set connected_stripes 0
+dict for {lane pair} $macros {
+    foreach kind {model wave} {
+        set inst [dict get $pair $kind]
+        if {$inst eq "NULL"} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            set name [expr {$net eq "NULL" ? "" : [$net getName]}]
+            incr pins
+            set pin_ok 1
+            foreach geometry [$iterm getGeometries] {
+                lassign $geometry layer rect
+                if {[$layer getName] ne "Metal4"} continue
+                set b [box $rect]
+                incr stripes
+                set found 0
+                for {set bucket [expr {[lindex $b 1] / (20 * $units) - 1}]} \
+                        {$bucket <= [lindex $b 3] / (20 * $units) + 1 && !$found} {incr bucket} {
+                    if {![dict exists $vias "$name $bucket"]} continue
+                    foreach via [dict get $vias "$name $bucket"] {
+                        if {[overlaps $b $via]} {
+                            set found 1
+                            break
+                        }
+                    }
+                }
+                if {$found} {
+                    incr connected_stripes
+                } else {
+                    set pin_ok 0
+                }
+            }
+            incr connected_pins $pin_ok
+        }
+    }
+}
+result supplies [expr {$pins == 3 * 2 * $lanes && $connected_pins == $pins}] \
+    "$connected_pins of $pins macro supply pins on the grid"
+result supplies [expr {$stripes > 0 && $connected_stripes == $stripes}] \
+    "$connected_stripes of $stripes macro supply stripes with a via"
+
+# scan
+set scan_masters [dict values $scan_twins]
+set plain {}
+set flops {}
+foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $scan_twins $master]} {
+        lappend plain [$inst getName]
+    }
+    if {$master in $scan_masters} {
+        lappend flops $inst
+    }
+}
+result scan [expr {[llength $plain] == 0}] "[llength $plain] flops without scan [lrange $plain 0 4]"
+
+proc clock_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set source [driver $net]
+        if {$source eq "NULL"} break
+        set from [$source getInst]
+        if {[$from findITerm GCLK] eq $source} {
+            set net [[$from findITerm CLK] getNet]
+        } elseif {[repeater $from]} {
+            set net [[lindex [inputs $from] 0] getNet]
+        } else {
+            break
+        }
+    }
+    return ""
+}
+
+set domain [dict create]
+foreach inst $flops {
+    dict set domain $inst [clock_of $inst]
+}
+
+# Follows a net through buffers and inverters, returning the scan pins and ports it reaches.
+proc scan_reach {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach bterm [$net getBTerms] {
+            lappend found [list port [$bterm getName]]
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend found [list flop $inst]
+            } elseif {[repeater $inst]} {
+                lappend nets [[lindex [outputs $inst] 0] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+proc first_stage {inst} {
+    global domain
+    set net [[$inst findITerm D] getNet]
+    set source [driver $net]
+    while {$source ne "NULL" && [repeater [$source getInst]]} {
+        set source [driver [[lindex [inputs [$source getInst]] 0] getNet]]
+    }
+    if {$source eq "NULL"} {
+        return 0
+    }
+    set from [$source getInst]
+    if {[dict exists $domain $from]} {
+        if {[dict get $domain $from] eq [dict get $domain $inst]} {
+            return 0
+        }
+    } elseif {[llength [inputs $from]] > 0} {
+        return 0
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+            lappend loads $iterm
+        }
+    }
+    return [expr {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"}]
+}
+
+set chained [dict create]
+set lengths {}
+for {set chain 0} {$chain <= $reg_chain} {incr chain} {
+    set expected [expr {$chain == $reg_chain ? $reg_clock : $core_clock}]
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    set members {}
+    set problem ""
+    set net [$bterm getNet]
+    while {$problem eq ""} {
+        set reach [scan_reach $net]
+        set next [lsearch -all -inline -index 0 $reach flop]
+        if {[lsearch -exact -index 1 $reach "scan_out\[$chain\]"] >= 0 && [llength $next] == 0} break
+        if {[llength $next] != 1} {
+            set problem "forks or ends after [llength $members] flops"
+            break
+        }
+        set inst [lindex $next 0 1]
+        if {[dict exists $chained $inst]} {
+            set problem "reaches [$inst getName] twice"
+            break
+        }
+        dict set chained $inst $chain
+        lappend members $inst
+        if {[dict get $domain $inst] ne $expected} {
+            set problem "holds [$inst getName] on '[dict get $domain $inst]'"
+        }
+        set net [[$inst findITerm Q] getNet]
+    }
+    if {$problem eq "" && [llength $members] > 0 && [first_stage [lindex $members end]]} {
+        set problem "ends on the synchronizer stage [[lindex $members end] getName]"
+    }
+    result chains [expr {$problem eq "" && [llength $members] > 0}] \
+        "chain $chain on $expected, [llength $members] flops $problem"
+    if {$chain != $reg_chain} {
+        lappend lengths [llength $members]
+    }
+}
+set lengths [lsort -integer $lengths]
+result chains [expr {[lindex $lengths end] - [lindex $lengths 0] <= 1 + 0.01 * [lindex $lengths end]}] \
+    "core chains of $lengths flops"
+result chains [expr {[dict size $chained] == [llength $flops]}] \
+    "[dict size $chained] of [llength $flops] scan flops in a chain"
+
+# scan enable tree
+set enable [[$block findBTerm $scan_enable] getNet]
+set nets [list $enable]
+set sinks 0
+set wide {}
+while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCE"} {
+            incr sinks
+        } elseif {[repeater $inst]} {
+            lappend nets [[lindex [outputs $inst] 0] getNet]
+        }
+    }
+    if {$loads > $tree_fanout} {
+        lappend wide "[$net getName] $loads"
+    }
+}
+set gates 0
+foreach inst $cells {
+    if {[$inst findITerm SCE] ne "NULL"} {
+        incr gates
+    }
+}
+result enable [expr {$sinks == $gates && [llength $wide] == 0}] \
+    "$sinks of $gates SCE pins behind scan_en, [llength $wide] nets over fanout $tree_fanout [lrange $wide 0 2]"
+
+if {$failures > 0} {
+    puts "check_floorplan: $failures failed"
+    exit 1
+}
+puts "check_floorplan: all passed"
