@@ -1,0 +1,93 @@
+FLOORPLAN_DIR := $(BUILD)/floorplan
+PLACE_DIR := $(BUILD)/place
+CHECK_DIR := $(BUILD)/check
+
+OPENROAD := openroad
+OPENROAD_FLAGS = -no_init -no_splash -exit -threads $(PNR_THREADS)
+
+FLOW_COMMON := flow/settings.tcl flow/lanes.tcl flow/load.tcl tools/tools.mk
+
+# $(call layout_step,SCRIPT,LOG,VARIABLES)
+define layout_step
+	$(3) $(PNR) $(PNR_FLAGS) $(1) >$(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+endef
+
+# pin order
+flow/gsp.pins: flow/make_pins.tcl
+	tclsh $< >$@
+
+# floorplan
+$(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_NETLIST) $(SYNTH_SDC) $(FLOW_COMMON) flow/gsp.pins \
+        flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/power_grid.tcl FORCE
+	$(content_stamp)
+
+$(FLOORPLAN_DIR)/gsp.odb $(FLOORPLAN_DIR)/gsp.def &: $(FLOORPLAN_DIR)/inputs.sha256
+	$(call layout_step,flow/floorplan.tcl,$(FLOORPLAN_DIR)/outline.log, \
+	    NETLIST=$(SYNTH_NETLIST) SDC=$(SYNTH_SDC) OUTPUT_DB=$(FLOORPLAN_DIR)/outline.odb)
+	$(call layout_step,flow/pins.tcl,$(FLOORPLAN_DIR)/pins.log, \
+	    INPUT_DB=$(FLOORPLAN_DIR)/outline.odb OUTPUT_DB=$(FLOORPLAN_DIR)/pins.odb)
+	$(call layout_step,flow/scan_swap.tcl,$(FLOORPLAN_DIR)/scan.log, \
+	    INPUT_DB=$(FLOORPLAN_DIR)/pins.odb OUTPUT_DB=$(FLOORPLAN_DIR)/scan.odb)
+	$(call layout_step,flow/power_grid.tcl,$(FLOORPLAN_DIR)/grid.log, \
+	    INPUT_DB=$(FLOORPLAN_DIR)/scan.odb OUTPUT_DB=$(FLOORPLAN_DIR)/gsp.odb)
+	cat $(FLOORPLAN_DIR)/floorplan.txt
+
+.PHONY: floorplan
+floorplan: $(FLOORPLAN_DIR)/gsp.odb
+
+# placement
+$(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/gsp.odb $(SYNTH_SDC) $(FLOW_COMMON) \
+        flow/global_place.tcl flow/scan_stitch.tcl flow/place.tcl FORCE
+	$(content_stamp)
+
+$(PLACE_DIR)/gsp.odb $(PLACE_DIR)/gsp.def $(PLACE_DIR)/gsp.v &: $(PLACE_DIR)/inputs.sha256
+	$(call layout_step,flow/global_place.tcl,$(PLACE_DIR)/global.log, \
+	    SDC=$(SYNTH_SDC) INPUT_DB=$(FLOORPLAN_DIR)/gsp.odb OUTPUT_DB=$(PLACE_DIR)/global.odb)
+	$(call layout_step,flow/scan_stitch.tcl,$(PLACE_DIR)/stitch.log, \
+	    SDC=$(SYNTH_SDC) INPUT_DB=$(PLACE_DIR)/global.odb OUTPUT_DB=$(PLACE_DIR)/stitch.odb)
+	$(call layout_step,flow/place.tcl,$(PLACE_DIR)/place.log, \
+	    SDC=$(SYNTH_SDC) INPUT_DB=$(PLACE_DIR)/stitch.odb OUTPUT_DB=$(PLACE_DIR)/gsp.odb)
+	cat $(PLACE_DIR)/chains.txt
+	head -n 2 $(PLACE_DIR)/timing.txt
+
+$(PLACE_DIR)/gsp.png: $(PLACE_DIR)/gsp.def flow/picture.tcl flow/settings.tcl
+	QT_QPA_PLATFORM=offscreen INPUT_DEF=$< OUTPUT_PNG=$@ \
+	    $(OPENROAD) $(OPENROAD_FLAGS) flow/picture.tcl >$(PLACE_DIR)/picture.log 2>&1 \
+	    || { tail -n 30 $(PLACE_DIR)/picture.log; exit 1; }
+
+.PHONY: place picture
+place: $(PLACE_DIR)/gsp.odb
+picture: $(PLACE_DIR)/gsp.png
+
+# floorplan check
+CHECK_FLOORPLAN = PLACED_DEF=$(1) FLOORPLAN_DEF=$(FLOORPLAN_DIR)/gsp.def \
+    $(OPENROAD) $(OPENROAD_FLAGS) scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan check-floorplan-test
+check-floorplan: $(PLACE_DIR)/gsp.def $(FLOORPLAN_DIR)/gsp.def
+	@mkdir -p $(CHECK_DIR)
+	$(call CHECK_FLOORPLAN,$<) >$(CHECK_DIR)/check_floorplan.log 2>&1 \
+	    || { grep -E '^(FAIL|check_floorplan|Error)' $(CHECK_DIR)/check_floorplan.log; exit 1; }
+	grep -E '^check_floorplan' $(CHECK_DIR)/check_floorplan.log
+
+# Each broken copy of the placed DEF must fail the check on the rule named after the colon.
+BROKEN_CASES := flip:macros swap:pins
+
+check-floorplan-test: $(PLACE_DIR)/gsp.def $(FLOORPLAN_DIR)/gsp.def
+	@mkdir -p $(CHECK_DIR)
+	for case in $(BROKEN_CASES); do \
+	    name=$${case%%:*}; rule=$${case##*:}; \
+	    tclsh scripts/break_def.tcl $< $(CHECK_DIR)/$$name.def $$name; \
+	    if $(call CHECK_FLOORPLAN,$(CHECK_DIR)/$$name.def) >$(CHECK_DIR)/$$name.log 2>&1; then \
+	        echo "check-floorplan passed the broken DEF $$name"; exit 1; \
+	    fi; \
+	    grep -q "^FAIL $$rule:" $(CHECK_DIR)/$$name.log \
+	        || { echo "check-floorplan failed $$name, but not on $$rule"; exit 1; }; \
+	    grep "^FAIL" $(CHECK_DIR)/$$name.log; \
+	done
+
+# hand-over to the top Makefile
+FLOW_NETLIST := $(PLACE_DIR)/gsp.v
+EARLY_INPUT := $(PLACE_DIR)/gsp.def
+FLOW_TARGETS := place picture check-floorplan
+FLOW_CI_TARGETS := place check-floorplan check-floorplan-test
