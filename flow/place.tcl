@@ -167,7 +167,7 @@ if {$findings ne ""} {
 }
 report_worst_slack -max -digits 3 > $reports/timing.txt
 report_tns -max -digits 3 >> $reports/timing.txt
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 >> $reports/timing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
 report_design_area > $reports/area.txt
