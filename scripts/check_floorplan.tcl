@@ -480,7 +480,7 @@ for {set chain 0} {$chain <= $reg_chain} {incr chain} {
     }
 }
 set lengths [lsort -integer $lengths]
-result chains [expr {[lindex $lengths end] - [lindex $lengths 0] <= 1 + 0.01 * [lindex $lengths end]}] \
+result chains [expr {[lindex $lengths end] - [lindex $lengths 0] <= 1}] \
     "core chains of $lengths flops"
 result chains [expr {[dict size $chained] == [llength $flops]}] \
     "[dict size $chained] of [llength $flops] scan flops in a chain"
