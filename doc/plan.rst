@@ -384,3 +384,209 @@ Module plan
    ================  ==========================================================
 
 The lane count is the parameter ``LANES``, 4 as planned.
+
+Floorplan
+---------
+
+The die is a rectangle of 1.6 to 1 with its long edge south, against the DMA.
+The core is cut into four vertical slices of equal width, one a lane, in the
+order of the lanes' pins on the south edge. The outline is computed by the
+floorplan step from the synthesized netlist, so that cells and macros fill 54%
+of the core once scan, the clock tree and repair are in. The outline is fixed
+at RTL freeze. The figures in this section are those of the netlist of 20,454
+cells and 5,083 flops.
+
+.. table::
+
+   ===========================================================  ==============
+   area                                                         um2
+   ===========================================================  ==============
+   standard cells as synthesized (flops 249,023)                397,129
+   scan swap, 14.5 um2 for each flop                            73,781
+   clock tree, scan enable tree, port buffers and repair (8%)   37,673
+   planned standard cells                                       508,582
+   macros, 4 x (79,719.9 + 93,180.5)                            691,602
+   core at 54% utilization                                      2,222,563
+   ===========================================================  ==============
+
+The scan allowance is exact, because every sg13g2_dfrbpq_1 is swapped for an
+sg13g2_sdfrbpq_1, which is 3.84 um wider. The 8% for later cells is an
+assumption, taken on the scanned cell area. The core width is the square root
+of 1.6 times the core area, rounded up to four slices of whole 0.48 um sites,
+and the height is the area over that width, rounded up to whole 3.78 um rows.
+
+.. table::
+
+   ============================  =========================
+   dimension                     um
+   ============================  =========================
+   slice width                   471.84 (983 sites)
+   core                          1887.36 x 1179.36
+   die                           1907.52 x 1202.04
+   margin, west and east         10.08 (21 sites)
+   margin, south and north       11.34 (3 rows)
+   ============================  =========================
+
+Both margins are whole multiples of the 0.48 um and 0.42 um track pitches, so
+the Metal1 to Metal5 tracks, laid from the die origin at 0.48 um in x and
+0.42 um in y, fall on the cells' own grid. TopMetal1 keeps the LEF's 3.28 um
+tracks, and TopMetal2 has no tracks. At the floorplan the cells after the scan
+swap and the macros fill 52.2% of the core (53.9% with the allowance). After
+placement they fill 54.5%.
+
+Macros
+^^^^^^
+
+Both tables of a lane are turned upright against the north edge of the core.
+The model table stands at the west side of its slice with its pins facing
+east, and the waveform table at the east side with its pins facing west, so
+both pin edges face the channel between them. Each macro is found by its
+master name and by the lane index in its instance path (``g_lane[n]``).
+
+.. table::
+
+   ========  ===============================  ===========  ================  =========
+   table     macro                            orientation  size on the die   pin edge
+   ========  ===============================  ===========  ================  =========
+   model     RM_IHPSG13_1P_256x64_c2_bm_bist  R90          118.78 x 784.48   east
+   waveform  RM_IHPSG13_1P_512x32_c2_bm_bist  R270         191.34 x 416.64   west
+   ========  ===============================  ===========  ================  =========
+
+Neighbouring slices' macros stand back to back across a gap of 10 um, half of
+it in each slice, and the outer macros stand 5 um from the core's west and east
+edges. The channel is what the slice leaves, 471.84 - 10 - 118.78 - 191.34 =
+151.72 um. Below the model tables the south band is 394.88 um tall, and below
+each waveform table the lane's area widens to the back of the next model
+table.
+
+.. table::
+
+   ====  ==================  ==================  ==================
+   lane  slice x (um)        model table x (um)  waveform table x (um)
+   ====  ==================  ==================  ==================
+   0     10.08 to 481.92     15.08 to 133.86     285.58 to 476.92
+   1     481.92 to 953.76    486.92 to 605.70    757.42 to 948.76
+   2     953.76 to 1425.60   958.76 to 1077.54   1229.26 to 1420.60
+   3     1425.60 to 1897.44  1430.60 to 1549.38  1701.10 to 1892.44
+   ====  ==================  ==================  ==================
+
+The model tables span y = 406.22 to 1190.70 um and the waveform tables
+y = 774.06 to 1190.70 um.
+
+Keep-outs
+^^^^^^^^^
+
+The rows are cut 10 um beside and 5 um below every macro, so no cell sits
+closer to a macro than that. Placement blockages fill the gaps between facing
+macro backs and the strips between the outer macros and the core edge, over
+the height that the facing macros share.
+
+Floorplan check
+^^^^^^^^^^^^^^^
+
+The floorplan check reads the placed DEF and the flow's settings and fails on
+any of these:
+
+.. table::
+
+   ============  =================================================================
+   rule          holds when
+   ============  =================================================================
+   outline       the core's aspect ratio is within 0.05 of 1.6
+   utilization   cells and macros of the floorplan DEF fill 51% to 55% of the core
+   macros        each lane's two macros lie in its slice against the north edge,
+                 in the orientation above, with their pins on the edge above,
+                 and the channel is within 10% of 150 um
+   keepouts      no cell overlaps a macro grown by its keep-out, and the gaps
+                 behind the macros are blocked
+   pins          every pin is on the edge and layer of the pin order, in its
+                 order along the edge, and each drive pin is over its channel
+   layers        no pin, supply wire or track lies above TopMetal1, and the
+                 settings end routing and supplies at TopMetal1
+   supplies      every Metal4 stripe of every macro supply pin has a via of its
+                 own net (24 pins)
+   scan          every flop is a scan flop
+   chains        eight chains run from scan_in[i] to scan_out[i], chains 0 to 6
+                 on core_clk within one flop of each other, chain 7 on reg_clk,
+                 none ending on a synchronizer's first stage, each flop in one
+   enable        every SCE pin hangs on scan_en through buffers, with at most
+                 8 loads on a net
+   ============  =================================================================
+
+Its own test breaks two copies of the placed DEF, one with lane 1's model
+table mirrored and one with the first two south pins exchanged, and requires
+that the check fails each on the rule that the break concerns.
+
+Pins
+----
+
+Pins are placed from the pin-order file, which a generator writes from the
+order below. Every pin has a fixed place on the die edge, on Metal2 on the
+south and north edges and on Metal3 on the west edge. The east edge has no
+pins, and no pin is drawn above Metal3.
+
+.. table::
+
+   ======  ======  ======  ====  ===================================================
+   edge    layer   pitch   pins  contents, in order
+   ======  ======  ======  ====  ===================================================
+   south   Metal2  4.32    410   rec_in byte 0, rec_out byte 0, and so on to byte 11,
+                                 the central group, then bytes 12 to 23 alike
+   north   Metal2  4.32    10    drv_data[1:0], drv_data[3:2], drv_valid,
+                                 drv_ready, drv_data[5:4], drv_data[7:6]
+   west    Metal3  3.36    105   register port, clocks, resets, scan_en,
+                                 test_mode, scan_in[7:0], scan_out[7:0]
+   ======  ======  ======  ====  ===================================================
+
+South and north edges run west to east and the west edge runs south to north.
+Within a byte the bits ascend west to east. The central group is
+rec_in_tvalid, rec_in_tready, rec_in_tlast, rec_in_tuser, tgt_tvalid,
+tgt_tready, tgt_tdata[0] to tgt_tdata[15], rec_out_tvalid, rec_out_tready,
+rec_out_tlast and rec_out_tuser. The register port runs reg_req, reg_we,
+reg_addr, reg_wdata, reg_ack and reg_rdata, then come reg_clk, core_clk,
+reg_rst_n and core_rst_n, and each bus ascends from bit 0.
+
+The south row is centred on the edge, from x = 70.08 to 1836.96 um, so lane
+n's 96 data pins lie under slice n and the central group straddles the middle
+of the edge, between lanes 1 and 2. Each lane's two drive pins are centred
+over its channel, and drv_valid and drv_ready are centred on the north edge,
+over the gap between lane 1's waveform table and lane 2's model table. The
+west row starts 20.16 um above the core's south edge and ends at y = 380.94 um,
+below lane 0's model table. Pin places are snapped to the 0.48 um tracks in x
+and the 0.42 um tracks in y.
+
+Power grid
+----------
+
+The grid has Metal1 rails of 0.44 um along every row and vertical TopMetal1
+straps in VDD and VSS pairs, which run the full core height and are the block's
+supply pins. A strap is 4 um wide and the two straps of a pair stand 2 um
+apart (TM1.b asks 1.64 um). Rails reach the straps by stacked vias from Metal1
+to TopMetal1. Nothing is drawn on TopMetal2.
+
+The macros' supply pins are Metal4 stripes, which run east to west once the
+macros are upright. VDD! lies within 38.825 um of the pin edge, apart from
+four stripes across the full depth, VDDARRAY! from 45.465 um to the back edge,
+and VSS! across the full depth. The straps are therefore placed by macro, and
+every macro is found by query:
+
+* one pair centred on the VDD! band of each macro,
+* one pair for each whole 80 um of the VDDARRAY! band, at least one, evenly
+  spread over it,
+* further pairs evenly spaced in any stretch between neighbouring pairs that
+  is wider than 80 um, moved onto a macro where they would straddle its edge.
+
+A strap that crosses a macro's stripe of its own net reaches it through stacked
+vias from TopMetal1 through Metal5 to Metal4. Each band's pair thus reaches
+every stripe of that band, and every strap reaches all VSS! stripes and the
+four full-depth VDD! stripes. The grid has 32 pairs, eight in each slice, at an
+average pitch of 59 um. Their centres in slice 0 are 51.96, 114.36, 178.20,
+241.56, 304.92, 354.36, 403.80 and 463.80 um, and the other slices repeat them
+at 471.84 um steps, except that the last pair of lane 3 stands at 1861.08 um.
+
+No Metal5 straps are drawn, because the drop does not need them. The grid
+estimate at placement, with vectorless activity (0.2 toggles a cycle on the
+inputs) and 54 mW at the slow corner, gives a worst static drop of 0.68% on
+VDD and 0.67% on VSS against the limit of 3%, fed at the TopMetal1 pins. This
+is an estimate and not the sign-off figure, which comes from the workload's
+activity.
