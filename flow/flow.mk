@@ -88,6 +88,5 @@ check-floorplan-test: $(PLACE_DIR)/gsp.def $(FLOORPLAN_DIR)/gsp.def
 
 # hand-over to the top Makefile
 FLOW_NETLIST := $(PLACE_DIR)/gsp.v
-EARLY_INPUT := $(PLACE_DIR)/gsp.def
 FLOW_TARGETS := place picture check-floorplan
 FLOW_CI_TARGETS := place check-floorplan check-floorplan-test
