@@ -7,13 +7,6 @@ set block [ord::get_db_block]
 set output [file rootname $::env(OUTPUT_DB)]
 set reports [file dirname $::env(OUTPUT_DB)]
 
-global_placement -timing_driven -density $place_density
-
-buffer_ports -inputs -outputs
-
-# scan enable tree
-# Loads are taken in the order of a Hilbert curve over the die and grouped by the fanout limit,
-# so every buffer drives a compact cluster. Levels are added until the root drives few enough.
 proc hilbert {x y order} {
     set size [expr {1 << $order}]
     set index 0
@@ -37,7 +30,7 @@ proc pin_location {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc loads {net} {
+proc net_loads {net} {
     return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }
 
@@ -61,19 +54,24 @@ proc repeater {inst} {
     return ""
 }
 
+global_placement -timing_driven -density $place_density
+
+buffer_ports -inputs -outputs
+
+# scan enable tree
 # Placement repair may already have split the enable net with buffers and inverter pairs. These
 # are taken out below the port buffer, and the tree is built anew over all the enable pins.
 set root [[$block findBTerm $scan_enable] getNet]
-set first [loads $root]
-if {[llength $first] == 1 && [repeater [[lindex $first 0] getInst]] eq "buffer"} {
-    set root [[[[lindex $first 0] getInst] findITerm X] getNet]
+set port_loads [net_loads $root]
+if {[llength $port_loads] == 1 && [repeater [[lindex $port_loads 0] getInst]] eq "buffer"} {
+    set root [[[[lindex $port_loads 0] getInst] findITerm X] getNet]
 }
 set nets [list $root 0]
 set sinks {}
 set repeaters {}
 while {[llength $nets] > 0} {
     set nets [lassign $nets net inverted]
-    foreach load [loads $net] {
+    foreach load [net_loads $net] {
         set inst [$load getInst]
         set kind [repeater $inst]
         if {$kind eq ""} {
@@ -92,8 +90,11 @@ foreach inst $repeaters {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
 }
-set loads $sinks
 puts "scan enable: [llength $sinks] pins, [llength $repeaters] repeaters taken out"
+
+# Loads are taken in the order of a Hilbert curve over the die and grouped by the fanout limit,
+# so every buffer drives a compact cluster. Levels are added until the root drives few enough.
+set loads $sinks
 set die [$block getDieArea]
 set scale [expr {max([$die dx], [$die dy]) / 1024.0}]
 set buffer_master [$db findMaster $tree_buffer]
