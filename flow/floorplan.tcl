@@ -58,12 +58,6 @@ foreach layer $track_layers {
     make_tracks $layer -x_pitch $track_x_pitch -y_pitch $track_y_pitch -x_offset 0 -y_offset 0
 }
 make_tracks $top_layer
-foreach grid [$block getTrackGrids] {
-    set layer [[$grid getTechLayer] getName]
-    if {$layer ni [concat $track_layers $top_layer]} {
-        odb::dbTrackGrid_destroy $grid
-    }
-}
 
 # macros
 # Each slice holds its lane's model table against its west edge with the pins facing east, and
