@@ -64,7 +64,7 @@ equiv: $(EQUIV_DIR)/pass
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 
 .PHONY: early signoff-ci signoff
-early: $(EARLY_INPUT)
+early: $(EARLY_INPUT) $(FUNC_SDC) $(SHIFT_SDC)
 	signoff run signoff/gsp.toml --early $(EARLY_INPUT)
 
 signoff-ci:
