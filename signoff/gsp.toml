@@ -24,17 +24,17 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_host_port.request", "u_regs.acknowledge", "u_regs.core_ready"]
-reason = "register port handshake levels, each through a two-flop gsp_sync: request into core_clk, acknowledge and the core reset state into reg_clk"
+reason = "register port handshake levels, each through a two-flop gsp_sync. The request enters core_clk, and the acknowledge and the core reset state enter reg_clk"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_host_port.hold_we", "u_host_port.hold_addr", "u_host_port.hold_wdata"]
-reason = "held from the accepted request until the register side returns to idle; the core copies them when the synchronized request starts the access"
+reason = "held from the accepted request until the register side returns to idle, and copied by the core when the synchronized request starts the access"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.core_rdata"]
-reason = "stable while acknowledge is 1; the register side copies it when the synchronized acknowledge rises"
+reason = "stable while acknowledge is 1, and copied by the register side when the synchronized acknowledge rises"
 
 [[crossing]]
 scheme = "reset"
@@ -53,4 +53,4 @@ reason = "test mode bypasses the reset synchronizers, and the tester holds both 
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the RTL ties scan_out low and reads no scan_in"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement. The RTL ties scan_out low and reads no scan_in"
