@@ -1,11 +1,13 @@
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
 CHECK_DIR := $(BUILD)/check
+CTS_DIR := $(BUILD)/cts
 
 OPENROAD := openroad
 OPENROAD_FLAGS = -no_init -no_splash -exit -threads $(PNR_THREADS)
 
 FLOW_COMMON := flow/settings.tcl flow/lanes.tcl flow/load.tcl tools/tools.mk
+BACK_COMMON := flow/settings.tcl flow/lanes.tcl flow/load_corners.tcl flow/reports.tcl tools/tools.mk
 
 # $(call layout_step,SCRIPT,LOG,VARIABLES)
 define layout_step
@@ -58,6 +60,18 @@ $(PLACE_DIR)/gsp.png: $(PLACE_DIR)/gsp.def flow/picture.tcl flow/settings.tcl
 .PHONY: place picture
 place: $(PLACE_DIR)/gsp.odb
 picture: $(PLACE_DIR)/gsp.png
+
+# clock tree
+$(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/gsp.odb $(SYNTH_SDC) $(BACK_COMMON) flow/cts.tcl FORCE
+	$(content_stamp)
+
+$(CTS_DIR)/gsp.odb $(CTS_DIR)/gsp.def &: $(CTS_DIR)/inputs.sha256
+	$(call layout_step,flow/cts.tcl,$(CTS_DIR)/cts.log, \
+	    SDC=$(SYNTH_SDC) INPUT_DB=$(PLACE_DIR)/gsp.odb OUTPUT_DB=$(CTS_DIR)/gsp.odb)
+	head -n 4 $(CTS_DIR)/timing.txt
+
+.PHONY: cts
+cts: $(CTS_DIR)/gsp.odb
 
 # floorplan check
 CHECK_FLOORPLAN = PLACED_DEF=$(1) FLOORPLAN_DEF=$(FLOORPLAN_DIR)/gsp.def \

@@ -10,6 +10,12 @@ set slow_libs [list \
     $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/${model_master}_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/${wave_master}_slow_1p08V_125C.lib]
+set fast_libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/sg13g2_sram/lib/${model_master}_fast_1p32V_m55C.lib \
+    $kit/sg13g2_sram/lib/${wave_master}_fast_1p32V_m55C.lib]
+set corners {slow fast}
+set corner_libs [dict create slow $slow_libs fast $fast_libs]
 set rc_script $platform/setRC.tcl
 
 # floorplan
@@ -78,6 +84,18 @@ set dont_use_cells {
     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlygate* sg13g2_dlh* sg13g2_dll*
     sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
 }
+
+# clock tree
+# Sink clusters are held to 60 um across. Wider clusters saved a third of the buffers but made the
+# tree later, which cost setup on scan_en into the register port.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_diameter 60.0
+
+# timing repair
+# Hold is repaired to 0.1 ns, because hold into the kit's SRAMs has needed that much at sign-off.
+set setup_margin 0.05
+set hold_margin 0.1
 
 # picture
 set picture_resolution 1.0
