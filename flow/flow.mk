@@ -2,6 +2,7 @@ FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
 CHECK_DIR := $(BUILD)/check
 CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
 
 OPENROAD := openroad
 OPENROAD_FLAGS = -no_init -no_splash -exit -threads $(PNR_THREADS)
@@ -70,8 +71,18 @@ $(CTS_DIR)/gsp.odb $(CTS_DIR)/gsp.def &: $(CTS_DIR)/inputs.sha256
 	    SDC=$(SYNTH_SDC) INPUT_DB=$(PLACE_DIR)/gsp.odb OUTPUT_DB=$(CTS_DIR)/gsp.odb)
 	head -n 4 $(CTS_DIR)/timing.txt
 
-.PHONY: cts
+# routing
+$(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/gsp.odb $(SYNTH_SDC) $(BACK_COMMON) flow/route.tcl FORCE
+	$(content_stamp)
+
+$(ROUTE_DIR)/gsp.odb $(ROUTE_DIR)/gsp.def $(ROUTE_DIR)/gsp.spef &: $(ROUTE_DIR)/inputs.sha256
+	$(call layout_step,flow/route.tcl,$(ROUTE_DIR)/route.log, \
+	    SDC=$(SYNTH_SDC) INPUT_DB=$(CTS_DIR)/gsp.odb OUTPUT_DB=$(ROUTE_DIR)/gsp.odb)
+	head -n 4 $(ROUTE_DIR)/timing.txt
+
+.PHONY: cts route
 cts: $(CTS_DIR)/gsp.odb
+route: $(ROUTE_DIR)/gsp.odb
 
 # floorplan check
 CHECK_FLOORPLAN = PLACED_DEF=$(1) FLOORPLAN_DEF=$(FLOORPLAN_DIR)/gsp.def \

@@ -97,5 +97,13 @@ set clock_cluster_diameter 60.0
 set setup_margin 0.05
 set hold_margin 0.1
 
+# routing
+# Metal2 and Metal3 carry the cells' pin access, so global routing leaves most of their tracks to
+# the router. The router starts only from a global route within this setup slack.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
+set route_setup_floor -0.1
+set antenna_diode sg13g2_antennanp
+set extraction_rules $platform/IHP_rcx_patterns.rules
+
 # picture
 set picture_resolution 1.0
