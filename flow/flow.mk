@@ -3,6 +3,7 @@ PLACE_DIR := $(BUILD)/place
 CHECK_DIR := $(BUILD)/check
 CTS_DIR := $(BUILD)/cts
 ROUTE_DIR := $(BUILD)/route
+ECO_DIR := $(BUILD)/eco
 
 OPENROAD := openroad
 OPENROAD_FLAGS = -no_init -no_splash -exit -threads $(PNR_THREADS)
@@ -80,9 +81,21 @@ $(ROUTE_DIR)/gsp.odb $(ROUTE_DIR)/gsp.def $(ROUTE_DIR)/gsp.spef &: $(ROUTE_DIR)/
 	    SDC=$(SYNTH_SDC) INPUT_DB=$(CTS_DIR)/gsp.odb OUTPUT_DB=$(ROUTE_DIR)/gsp.odb)
 	head -n 4 $(ROUTE_DIR)/timing.txt
 
-.PHONY: cts route
+# ECO
+$(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/gsp.odb $(ROUTE_DIR)/gsp.spef $(SYNTH_SDC) $(BACK_COMMON) \
+        flow/eco.tcl FORCE
+	$(content_stamp)
+
+$(ECO_DIR)/gsp.odb $(ECO_DIR)/gsp.def $(ECO_DIR)/gsp.spef &: $(ECO_DIR)/inputs.sha256
+	$(call layout_step,flow/eco.tcl,$(ECO_DIR)/eco.log, \
+	    SDC=$(SYNTH_SDC) INPUT_DB=$(ROUTE_DIR)/gsp.odb INPUT_SPEF=$(ROUTE_DIR)/gsp.spef \
+	    OUTPUT_DB=$(ECO_DIR)/gsp.odb)
+	cat $(ECO_DIR)/eco.txt
+
+.PHONY: cts route eco
 cts: $(CTS_DIR)/gsp.odb
 route: $(ROUTE_DIR)/gsp.odb
+eco: $(ECO_DIR)/gsp.odb
 
 # floorplan check
 CHECK_FLOORPLAN = PLACED_DEF=$(1) FLOORPLAN_DEF=$(FLOORPLAN_DIR)/gsp.def \
