@@ -4,6 +4,7 @@ CHECK_DIR := $(BUILD)/check
 CTS_DIR := $(BUILD)/cts
 ROUTE_DIR := $(BUILD)/route
 ECO_DIR := $(BUILD)/eco
+FINAL_DIR := $(BUILD)/final
 
 OPENROAD := openroad
 OPENROAD_FLAGS = -no_init -no_splash -exit -threads $(PNR_THREADS)
@@ -14,6 +15,12 @@ BACK_COMMON := flow/settings.tcl flow/lanes.tcl flow/load_corners.tcl flow/repor
 # $(call layout_step,SCRIPT,LOG,VARIABLES)
 define layout_step
 	$(3) $(PNR) $(PNR_FLAGS) $(1) >$(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+endef
+
+# $(call layout_picture,DEF,PNG,LOG)
+define layout_picture
+	QT_QPA_PLATFORM=offscreen INPUT_DEF=$(1) OUTPUT_PNG=$(2) \
+	    $(OPENROAD) $(OPENROAD_FLAGS) flow/picture.tcl >$(3) 2>&1 || { tail -n 30 $(3); exit 1; }
 endef
 
 # pin order
@@ -55,9 +62,7 @@ $(PLACE_DIR)/gsp.odb $(PLACE_DIR)/gsp.def $(PLACE_DIR)/gsp.v &: $(PLACE_DIR)/inp
 	head -n 2 $(PLACE_DIR)/timing.txt
 
 $(PLACE_DIR)/gsp.png: $(PLACE_DIR)/gsp.def flow/picture.tcl flow/settings.tcl
-	QT_QPA_PLATFORM=offscreen INPUT_DEF=$< OUTPUT_PNG=$@ \
-	    $(OPENROAD) $(OPENROAD_FLAGS) flow/picture.tcl >$(PLACE_DIR)/picture.log 2>&1 \
-	    || { tail -n 30 $(PLACE_DIR)/picture.log; exit 1; }
+	$(call layout_picture,$<,$@,$(PLACE_DIR)/picture.log)
 
 .PHONY: place picture
 place: $(PLACE_DIR)/gsp.odb
@@ -92,10 +97,25 @@ $(ECO_DIR)/gsp.odb $(ECO_DIR)/gsp.def $(ECO_DIR)/gsp.spef &: $(ECO_DIR)/inputs.s
 	    OUTPUT_DB=$(ECO_DIR)/gsp.odb)
 	cat $(ECO_DIR)/eco.txt
 
-.PHONY: cts route eco
+# filler, final views and GDS
+$(FINAL_DIR)/inputs.sha256: $(ECO_DIR)/gsp.odb $(SYNTH_SDC) $(BACK_COMMON) flow/finish.tcl \
+        flow/merge_gds.py FORCE
+	$(content_stamp)
+
+$(FINAL_DIR)/gsp.odb $(FINAL_DIR)/gsp.def $(FINAL_DIR)/gsp.v $(FINAL_DIR)/gsp.gds &: $(FINAL_DIR)/inputs.sha256
+	$(call layout_step,flow/finish.tcl,$(FINAL_DIR)/finish.log, \
+	    SDC=$(SYNTH_SDC) INPUT_DB=$(ECO_DIR)/gsp.odb OUTPUT_DB=$(FINAL_DIR)/gsp.odb)
+	head -n 4 $(FINAL_DIR)/timing.txt
+
+$(FINAL_DIR)/gsp.png: $(FINAL_DIR)/gsp.def flow/picture.tcl flow/settings.tcl
+	$(call layout_picture,$<,$@,$(FINAL_DIR)/picture.log)
+
+.PHONY: cts route eco finish final
 cts: $(CTS_DIR)/gsp.odb
 route: $(ROUTE_DIR)/gsp.odb
 eco: $(ECO_DIR)/gsp.odb
+finish: $(FINAL_DIR)/gsp.gds
+final: $(FINAL_DIR)/gsp.gds $(FINAL_DIR)/gsp.png
 
 # floorplan check
 CHECK_FLOORPLAN = PLACED_DEF=$(1) FLOORPLAN_DEF=$(FLOORPLAN_DIR)/gsp.def \
@@ -126,5 +146,5 @@ check-floorplan-test: $(PLACE_DIR)/gsp.def $(FLOORPLAN_DIR)/gsp.def
 
 # hand-over to the top Makefile
 FLOW_NETLIST := $(PLACE_DIR)/gsp.v
-FLOW_TARGETS := place picture check-floorplan
+FLOW_TARGETS := place picture check-floorplan final
 FLOW_CI_TARGETS := place check-floorplan check-floorplan-test

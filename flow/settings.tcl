@@ -105,5 +105,12 @@ set route_setup_floor -0.1
 set antenna_diode sg13g2_antennanp
 set extraction_rules $platform/IHP_rcx_patterns.rules
 
+# finish
+# Decap cells break Metal1 spacing (M1.b) in the kit's rules, so rows are filled with plain filler.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set cell_gds $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set macro_gds [list $kit/sg13g2_sram/gds/$model_master.gds $kit/sg13g2_sram/gds/$wave_master.gds]
+set layer_map $platform/sg13g2.map
+
 # picture
 set picture_resolution 1.0
