@@ -110,12 +110,16 @@ $(FINAL_DIR)/gsp.odb $(FINAL_DIR)/gsp.def $(FINAL_DIR)/gsp.v $(FINAL_DIR)/gsp.gd
 $(FINAL_DIR)/gsp.png: $(FINAL_DIR)/gsp.def flow/picture.tcl flow/settings.tcl
 	$(call layout_picture,$<,$@,$(FINAL_DIR)/picture.log)
 
-.PHONY: cts route eco finish final
+.PHONY: cts route eco finish final signoff-run
 cts: $(CTS_DIR)/gsp.odb
 route: $(ROUTE_DIR)/gsp.odb
 eco: $(ECO_DIR)/gsp.odb
 finish: $(FINAL_DIR)/gsp.gds
 final: $(FINAL_DIR)/gsp.gds $(FINAL_DIR)/gsp.png
+
+# A whole sign-off run takes most of an hour.
+signoff-run: final
+	signoff run signoff/gsp.toml --out build/signoff/gsp
 
 # floorplan check
 CHECK_FLOORPLAN = PLACED_DEF=$(1) FLOORPLAN_DEF=$(FLOORPLAN_DIR)/gsp.def \
@@ -147,4 +151,5 @@ check-floorplan-test: $(PLACE_DIR)/gsp.def $(FLOORPLAN_DIR)/gsp.def
 # hand-over to the top Makefile
 FLOW_NETLIST := $(PLACE_DIR)/gsp.v
 FLOW_TARGETS := place picture check-floorplan final
+EARLY_INPUT := $(PLACE_DIR)/gsp.def
 FLOW_CI_TARGETS := place check-floorplan check-floorplan-test
