@@ -110,7 +110,7 @@ while {[llength $loads] > $tree_fanout} {
     for {set first 0} {$first < [llength $ordered]} {incr first $tree_fanout} {
         set group [lrange $ordered $first [expr {$first + $tree_fanout - 1}]]
         set name "scan_enable_tree_${level}_[llength $next]"
-        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
         set net [odb::dbNet_create $block $name]
         [$buffer findITerm X] connect $net
         set sum_x 0
