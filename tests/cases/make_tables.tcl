@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# Writes wave.hex and model.hex beside this script: run it again after a change here.
+# writes wave.hex and model.hex beside this script, which is run again after any change here
 
 set here [file dirname [file normalize [info script]]]
 
@@ -8,7 +8,7 @@ proc clamp {value low high} {
 }
 
 # waveform table
-# W is {target gray, R[11:9] at the open}; word {W, P[5:4]} holds frames 16*P[5:4] to 16*P[5:4]+15.
+# W is {target gray, R[11:9] at the open}, and word {W, P[5:4]} holds frames 16*P[5:4] to 16*P[5:4]+15
 set hold 0
 set plus 1
 set minus 2
@@ -60,7 +60,7 @@ for {set w 0} {$w < 128} {incr w} {
 close $wave
 
 # model table
-# Word {C, R knot, Q knot} holds band 0 (cold) in bits 31:0 and band 1 (warm) in bits 63:32.
+# word {C, R knot, Q knot} holds band 0 (cold) in bits 31:0 and band 1 (warm) in bits 63:32
 proc half {value slope_r slope_q} {
     set value [clamp $value 0 4095]
     set slope_r [expr {[clamp $slope_r -512 511] & 0x3ff}]
