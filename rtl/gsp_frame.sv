@@ -37,6 +37,12 @@ module gsp_frame (
   output logic        first_s7
 );
 
+  // banks with an asynchronous reset also clock while the reset is low. a reset held
+  // from power-up has no falling edge, so they would otherwise keep their start state in simulation.
+  logic resetting;
+
+  assign resetting = ~rst_n;
+
   logic [9:0]  next_column;
   logic [11:0] next_line;
   logic        frame_start;
@@ -82,7 +88,7 @@ module gsp_frame (
 
   gsp_clock_gate u_coordinate_gate (
     .clk       (clk),
-    .enable    (beat_take),
+    .enable    (resetting | beat_take),
     .scan_en   (scan_en),
     .gated_clk (coordinate_clk)
   );
@@ -114,14 +120,14 @@ module gsp_frame (
 
   gsp_clock_gate u_frame_set_gate (
     .clk       (clk),
-    .enable    (commit_taken),
+    .enable    (resetting | commit_taken),
     .scan_en   (scan_en),
     .gated_clk (frame_set_clk)
   );
 
   gsp_clock_gate u_frame_mode_gate (
     .clk       (clk),
-    .enable    (frame_start),
+    .enable    (resetting | frame_start),
     .scan_en   (scan_en),
     .gated_clk (frame_mode_clk)
   );
@@ -162,7 +168,7 @@ module gsp_frame (
 
   gsp_clock_gate u_control_gate (
     .clk       (clk),
-    .enable    (control_load),
+    .enable    (resetting | control_load),
     .scan_en   (scan_en),
     .gated_clk (control_clk)
   );
@@ -188,35 +194,35 @@ module gsp_frame (
   // the frame set serves as the stage 1 copy because both load only as a frame's first beat enters
   gsp_clock_gate u_copy_s2_gate (
     .clk       (clk),
-    .enable    (advance & first[1]),
+    .enable    (resetting | advance & first[1]),
     .scan_en   (scan_en),
     .gated_clk (copy_s2_clk)
   );
 
   gsp_clock_gate u_copy_s3_gate (
     .clk       (clk),
-    .enable    (advance & first[2]),
+    .enable    (resetting | advance & first[2]),
     .scan_en   (scan_en),
     .gated_clk (copy_s3_clk)
   );
 
   gsp_clock_gate u_copy_s4_gate (
     .clk       (clk),
-    .enable    (advance & first[3]),
+    .enable    (resetting | advance & first[3]),
     .scan_en   (scan_en),
     .gated_clk (copy_s4_clk)
   );
 
   gsp_clock_gate u_copy_s5_gate (
     .clk       (clk),
-    .enable    (advance & first[4]),
+    .enable    (resetting | advance & first[4]),
     .scan_en   (scan_en),
     .gated_clk (copy_s5_clk)
   );
 
   gsp_clock_gate u_copy_s6_gate (
     .clk       (clk),
-    .enable    (advance & first[5]),
+    .enable    (resetting | advance & first[5]),
     .scan_en   (scan_en),
     .gated_clk (copy_s6_clk)
   );

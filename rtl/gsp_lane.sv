@@ -30,6 +30,12 @@ module gsp_lane #(
   output logic [47:0] out_record
 );
 
+  // banks with an asynchronous reset also clock while the reset is low. a reset held
+  // from power-up has no falling edge, so they would otherwise keep their start state in simulation.
+  logic resetting;
+
+  assign resetting = ~rst_n;
+
   localparam int ENTRIES = 10;
 
   logic [7:1]         valid;
@@ -122,7 +128,7 @@ module gsp_lane #(
 
   gsp_clock_gate u_gate_control (
     .clk       (clk),
-    .enable    (in_valid | (advance & busy)),
+    .enable    (resetting | in_valid | (advance & busy)),
     .scan_en   (scan_en),
     .gated_clk (clk_control)
   );

@@ -37,6 +37,12 @@ module gsp_regs #(
   input  logic [LANES*32-1:0]   lane_rdata
 );
 
+  // banks with an asynchronous reset also clock while the reset is low. a reset held
+  // from power-up has no falling edge, so they would otherwise keep their start state in simulation.
+  logic resetting;
+
+  assign resetting = ~rst_n;
+
   localparam logic [31:0] ID = 32'h4753_5001;
 
   logic        request_seen;
@@ -227,42 +233,42 @@ module gsp_regs #(
   // staging registers
   gsp_clock_gate u_control_gate (
     .clk       (clk),
-    .enable    (control_write),
+    .enable    (resetting | control_write),
     .scan_en   (scan_en),
     .gated_clk (control_clk)
   );
 
   gsp_clock_gate u_region_x_gate (
     .clk       (clk),
-    .enable    (region_x_write),
+    .enable    (resetting | region_x_write),
     .scan_en   (scan_en),
     .gated_clk (region_x_clk)
   );
 
   gsp_clock_gate u_region_y_gate (
     .clk       (clk),
-    .enable    (region_y_write),
+    .enable    (resetting | region_y_write),
     .scan_en   (scan_en),
     .gated_clk (region_y_clk)
   );
 
   gsp_clock_gate u_weight_gate (
     .clk       (clk),
-    .enable    (weight_write),
+    .enable    (resetting | weight_write),
     .scan_en   (scan_en),
     .gated_clk (weight_clk)
   );
 
   gsp_clock_gate u_leak_gate (
     .clk       (clk),
-    .enable    (leak_write),
+    .enable    (resetting | leak_write),
     .scan_en   (scan_en),
     .gated_clk (leak_clk)
   );
 
   gsp_clock_gate u_step_gate (
     .clk       (clk),
-    .enable    (step_write),
+    .enable    (resetting | step_write),
     .scan_en   (scan_en),
     .gated_clk (step_clk)
   );

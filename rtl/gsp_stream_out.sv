@@ -25,6 +25,12 @@ module gsp_stream_out #(
   output logic                  advance
 );
 
+  // banks with an asynchronous reset also clock while the reset is low. a reset held
+  // from power-up has no falling edge, so they would otherwise keep their start state in simulation.
+  logic resetting;
+
+  assign resetting = ~rst_n;
+
   localparam int RECORD = LANES * 48;
   localparam int DRIVE = LANES * 2;
 
@@ -87,7 +93,7 @@ module gsp_stream_out #(
 
   gsp_clock_gate u_record_head_gate (
     .clk       (clk),
-    .enable    (record_head_load),
+    .enable    (resetting | record_head_load),
     .scan_en   (scan_en),
     .gated_clk (record_head_clk)
   );
