@@ -1,0 +1,192 @@
+OWN_DIR := $(BUILD)/own
+OWN_THREADS := 4
+
+# stage under test
+# The flow's last netlist names the stage, so the checks move on to the final layout with it.
+# A placed stage has no GDS or SPEF, and its DEF stands in for the layout.
+OWN_STAGE ?= $(notdir $(patsubst %/,%,$(dir $(FLOW_NETLIST))))
+OWN_NETLIST := $(BUILD)/$(OWN_STAGE)/gsp.v
+OWN_DEF := $(BUILD)/$(OWN_STAGE)/gsp.def
+OWN_CHAINS := $(PLACE_DIR)/chains.txt
+ifeq ($(OWN_STAGE),place)
+OWN_LAYOUT ?= $(OWN_DEF)
+OWN_SPEF ?=
+else
+OWN_LAYOUT ?= $(BUILD)/$(OWN_STAGE)/gsp.gds
+OWN_SPEF ?= $(BUILD)/$(OWN_STAGE)/gsp.spef
+endif
+# The flow writes one SPEF for every corner. Sign-off's own files, one a corner, are read with
+# OWN_SPEF=build/signoff/gsp/parasitics/%.spef.
+
+# tools and views
+OWN_PNR = $(PNR) -no_init -no_splash -exit -threads $(OWN_THREADS)
+OWN_SIM = SIM="$(SIM)" SIM_FLAGS="$(SIM_FLAGS)" SIM_THREADS=$(OWN_THREADS) RUN_SIM=tools/gate_sim.sh
+OWN_PYTHON := $(or $(PYTHON_EXE),python3)
+CELL_MODELS := \
+    $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+    $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+    $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+KIT_LEFS := \
+    $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+    $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+    $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+OWN_CORNERS := slow typical fast
+OWN_MODES := func:$(FUNC_SDC) shift:$(SHIFT_SDC)
+POWER_RUNS := idle partial workload
+
+# $(call own_run,CHECK,LOG,COMMAND)
+# A run that stops without a verdict of its own still ends in a FAIL line.
+define own_run
+	@mkdir -p $(OWN_DIR)
+	@$(3) >$(2) 2>&1 || { grep -h '^FAIL' $(2) || echo "FAIL $(1): the run stopped, see $(2)"; exit 1; }
+endef
+
+.PHONY: own own-scan own-xcheck own-gating own-utilization own-clocks own-clock-slew own-tm2 \
+    own-power own-flat-timing own-test
+
+own: own-scan own-xcheck own-gating own-utilization own-clocks own-clock-slew own-tm2 own-power \
+    own-flat-timing
+
+# scan shift
+own-scan:
+	$(call own_run,scan,$(OWN_DIR)/scan.out, \
+	    $(OWN_SIM) tclsh scripts/scan_flush.tcl $(OWN_CHAINS) $(OWN_NETLIST) $(OWN_DIR)/scan.txt \
+	    $(CELL_MODELS) scripts/scan_flush_tb.sv)
+	@cat $(OWN_DIR)/scan.txt
+
+# four-state simulation
+own-xcheck:
+	@mkdir -p $(OWN_DIR)
+	@test -f $(OWN_NETLIST) || { echo "FAIL xcheck: $(OWN_NETLIST) is missing"; exit 1; }
+	$(call own_run,xcheck,$(OWN_DIR)/xcheck.log, \
+	    $(OWN_SIM) tools/gate_sim.sh $(OWN_DIR)/xcheck.log xcheck_tb $(CELL_MODELS) $(OWN_NETLIST) \
+	    scripts/xcheck_tb.sv)
+	@grep -h '^XCHECK PASS' $(OWN_DIR)/xcheck.log >$(OWN_DIR)/xcheck.txt \
+	    || { echo "FAIL xcheck: no verdict in $(OWN_DIR)/xcheck.log"; exit 1; }
+	@cat $(OWN_DIR)/xcheck.txt
+
+# gated-flop share
+own-gating:
+	$(call own_run,gating,$(OWN_DIR)/gating.log, \
+	    NETLIST=$(OWN_NETLIST) OUTPUT=$(OWN_DIR)/gating.txt $(OWN_PNR) scripts/gated_flops.tcl)
+	@head -n 1 $(OWN_DIR)/gating.txt
+
+# utilization
+own-utilization:
+	$(call own_run,utilization,$(OWN_DIR)/utilization.log, \
+	    DEF=$(OWN_DEF) OUTPUT=$(OWN_DIR)/utilization.txt $(OWN_PNR) scripts/utilization.tcl)
+	@cat $(OWN_DIR)/utilization.txt
+
+# clock skew and insertion delay
+own-clocks:
+	@mkdir -p $(OWN_DIR)
+	@status=0; \
+	for corner in $(OWN_CORNERS); do \
+	    name=$(OWN_DIR)/clocks_$$corner; \
+	    CORNER=$$corner DEF=$(OWN_DEF) SDC=$(FUNC_SDC) SPEF=$(OWN_SPEF) OUTPUT=$$name.txt \
+	        ARRIVALS=$(OWN_DIR)/clock_arrivals_$$corner.txt \
+	        $(OWN_PNR) scripts/clock_tree.tcl >$$name.log 2>&1 || status=1; \
+	    test -s $$name.txt || { grep -h '^FAIL' $$name.log \
+	        || echo "FAIL clocks: the $$corner run stopped, see $$name.log"; } >$$name.txt; \
+	done; \
+	cat $(foreach corner,$(OWN_CORNERS),$(OWN_DIR)/clocks_$(corner).txt) >$(OWN_DIR)/clocks.txt; \
+	cat $(OWN_DIR)/clocks.txt; \
+	exit $$status
+
+# clock-path slew
+own-clock-slew:
+	@mkdir -p $(OWN_DIR)
+	@status=0; \
+	for run in $(OWN_MODES); do \
+	    mode=$${run%%:*}; \
+	    for corner in $(OWN_CORNERS); do \
+	        name=$(OWN_DIR)/clock_slew_$${mode}_$$corner; \
+	        MODE=$$mode CORNER=$$corner SDC=$${run#*:} DEF=$(OWN_DEF) SPEF=$(OWN_SPEF) OUTPUT=$$name.txt \
+	            $(OWN_PNR) scripts/clock_slew.tcl >$$name.log 2>&1 || status=1; \
+	        test -s $$name.txt || { grep -h '^FAIL' $$name.log \
+	            || echo "FAIL clock-slew: the $$mode run at $$corner stopped, see $$name.log"; } >$$name.txt; \
+	    done; \
+	done; \
+	cat $(foreach run,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS), \
+	    $(OWN_DIR)/clock_slew_$(firstword $(subst :, ,$(run)))_$(corner).txt)) \
+	    | awk '!seen[$$0]++' >$(OWN_DIR)/clock_slew.txt; \
+	cat $(OWN_DIR)/clock_slew.txt; \
+	exit $$status
+
+# TopMetal2 spacing
+own-tm2:
+	$(call own_run,tm2,$(OWN_DIR)/tm2.log, \
+	    $(OWN_PYTHON) scripts/topmetal2_spacing.py $(OWN_LAYOUT) $(OWN_DIR)/tm2.txt $(KIT_LEFS))
+	@cat $(OWN_DIR)/tm2.txt
+
+# idle, partial and full-load power
+own-power:
+	@mkdir -p $(OWN_DIR)/power
+	@for run in $(POWER_RUNS); do \
+	    $(OWN_SIM) tclsh scripts/activity.tcl $$run $(OWN_DIR)/power $(CELL_MODELS) $(OWN_NETLIST) \
+	        $(BENCH_FILES) || exit 1; \
+	    RUN=$$run DEF=$(OWN_DEF) SDC=$(FUNC_SDC) SPEF=$(OWN_SPEF) SAIF=$(OWN_DIR)/power/$$run.saif \
+	        WINDOW=$(OWN_DIR)/power/$$run.window OUTPUT=$(OWN_DIR)/power/$$run.txt \
+	        $(OWN_PNR) scripts/power.tcl >$(OWN_DIR)/power/$$run.log 2>&1 \
+	        || { grep -h '^FAIL' $(OWN_DIR)/power/$$run.log \
+	            || echo "FAIL power: the test=$$run analysis stopped, see $(OWN_DIR)/power/$$run.log"; \
+	            exit 1; }; \
+	done
+	@tclsh scripts/power_summary.tcl $(OWN_DIR)/power $(OWN_DIR)/power.txt
+
+# flat timing across a hierarchy
+own-flat-timing:
+	@mkdir -p $(OWN_DIR)
+	@echo "flat-timing: does not apply, gsp is one flat level with no hardened partition, so sign-off times it whole" \
+	    | tee $(OWN_DIR)/flat_timing.txt
+
+# bad inputs
+# Each check must fail on its broken input, with a FAIL line of the rule that the break concerns.
+# The clock checks take the placed DEF, which never has a tree.
+# $(call own_expect_fail,CHECK,LOG,PATTERN,COMMAND)
+define own_expect_fail
+	@if $(4) >$(2) 2>&1; then echo "FAIL own-test: $(1) passed a broken input, see $(2)"; exit 1; fi
+	@grep -q '$(3)' $(2) || { echo "FAIL own-test: $(1) failed, but not on '$(3)', see $(2)"; exit 1; }
+	@echo "own-test $(1): the broken input fails"; grep -h -m 3 '^FAIL' $(2) | sed 's/^/    /'
+endef
+
+BAD_DIR := $(OWN_DIR)/bad
+BREAK = tclsh tests/cases/own/break_inputs.tcl
+
+own-test:
+	@mkdir -p $(BAD_DIR)
+	@$(BREAK) chain $(OWN_NETLIST) $(BAD_DIR)/chain.v
+	$(call own_expect_fail,scan,$(BAD_DIR)/scan.out,^FAIL scan: chain, \
+	    $(OWN_SIM) tclsh scripts/scan_flush.tcl $(OWN_CHAINS) $(BAD_DIR)/chain.v $(BAD_DIR)/scan.txt \
+	    $(CELL_MODELS) scripts/scan_flush_tb.sv)
+	@$(BREAK) reset $(OWN_NETLIST) $(BAD_DIR)/reset.v
+	$(call own_expect_fail,xcheck,$(BAD_DIR)/xcheck.log,^FAIL xcheck: rec_out_tuser is x, \
+	    $(OWN_SIM) tools/gate_sim.sh $(BAD_DIR)/xcheck.log xcheck_tb $(CELL_MODELS) $(BAD_DIR)/reset.v \
+	    scripts/xcheck_tb.sv)
+	@$(BREAK) gates $(OWN_NETLIST) $(BAD_DIR)/gates.v
+	$(call own_expect_fail,gating,$(BAD_DIR)/gating.log,^FAIL gating: 0 of, \
+	    NETLIST=$(BAD_DIR)/gates.v OUTPUT=$(BAD_DIR)/gating.txt $(OWN_PNR) scripts/gated_flops.tcl)
+	@$(BREAK) rows $(OWN_DEF) $(BAD_DIR)/rows.def
+	$(call own_expect_fail,utilization,$(BAD_DIR)/utilization.log,^FAIL utilization: .* no rows, \
+	    DEF=$(BAD_DIR)/rows.def OUTPUT=$(BAD_DIR)/utilization.txt $(OWN_PNR) scripts/utilization.tcl)
+	$(call own_expect_fail,clocks,$(BAD_DIR)/clocks.log,^FAIL clocks: core_clk: no tree, \
+	    CORNER=slow DEF=$(PLACE_DIR)/gsp.def SDC=$(FUNC_SDC) SPEF= OUTPUT=$(BAD_DIR)/clocks.txt \
+	    ARRIVALS=$(BAD_DIR)/clock_arrivals.txt $(OWN_PNR) scripts/clock_tree.tcl)
+	@$(BREAK) slew $(FUNC_SDC) $(BAD_DIR)/slew.sdc
+	$(call own_expect_fail,clock-slew,$(BAD_DIR)/clock_slew.log,^FAIL clock-slew: .* over 0.100 ns, \
+	    MODE=func CORNER=slow SDC=$(BAD_DIR)/slew.sdc DEF=$(PLACE_DIR)/gsp.def SPEF= \
+	    OUTPUT=$(BAD_DIR)/clock_slew.txt $(OWN_PNR) scripts/clock_slew.tcl)
+	@$(OWN_PYTHON) tests/cases/own/topmetal2_pair.py $(BAD_DIR)/tm2_pair.gds
+	$(call own_expect_fail,tm2,$(BAD_DIR)/tm2.log,^FAIL tm2: TopMetal2 lines break TM2.bR in, \
+	    $(OWN_PYTHON) scripts/topmetal2_spacing.py $(BAD_DIR)/tm2_pair.gds $(BAD_DIR)/tm2.txt)
+	@$(OWN_SIM) tclsh scripts/activity.tcl idle $(BAD_DIR)/power $(CELL_MODELS) $(OWN_NETLIST) \
+	    $(BENCH_FILES) >$(BAD_DIR)/activity.log 2>&1 \
+	    || { cat $(BAD_DIR)/activity.log; echo "FAIL own-test: no idle activity to break"; exit 1; }
+	@$(BREAK) activity $(BAD_DIR)/power/idle.saif $(BAD_DIR)/power/half.saif
+	$(call own_expect_fail,power,$(BAD_DIR)/power.log,^FAIL power: .* gives [0-9]* nets, \
+	    RUN=idle DEF=$(OWN_DEF) SDC=$(FUNC_SDC) SPEF=$(OWN_SPEF) SAIF=$(BAD_DIR)/power/half.saif \
+	    WINDOW=$(BAD_DIR)/power/idle.window OUTPUT=$(BAD_DIR)/power.txt $(OWN_PNR) scripts/power.tcl)

@@ -1,0 +1,97 @@
+lassign $argv kind input output
+if {$output eq ""} {
+    puts stderr "usage: tclsh break_inputs.tcl chain|reset|gates|rows|slew|activity INPUT OUTPUT"
+    exit 2
+}
+
+set file [open $input]
+set text [read $file]
+close $file
+
+switch -- $kind {
+    chain {
+        # first scan flop's SCD tied low
+        if {![regexp -indices {\.SCD\([^)]*[A-Za-z_][^)]*\)} $text pin]} {
+            puts stderr "no scan flop with a connected SCD found"
+            exit 1
+        }
+        puts "broken: [string range $text {*}$pin] tied low"
+        set text [string replace $text {*}$pin {.SCD(1'b0)}]
+    }
+    reset {
+        # reset pin of the rec_out_tuser flop tied high
+        if {![regexp -indices {\\u_stream_out\.rec_out_tuser\S*\s*\([^;]*;} $text flop]} {
+            puts stderr "no rec_out_tuser flop found"
+            exit 1
+        }
+        lassign $flop first last
+        set cell [string range $text $first $last]
+        if {[regsub {\.RESET_B\([^)]*\)} $cell {.RESET_B(1'b1)} cell] != 1} {
+            puts stderr "the rec_out_tuser flop has no reset pin"
+            exit 1
+        }
+        puts "broken: [lindex [split $cell] 0] reset tied high"
+        set text [string replace $text $first $last $cell]
+    }
+    gates {
+        # every clock gate replaced by a buffer from its clock input
+        set count 0
+        set start 0
+        set pattern {sg13g2_[a-z]*lgcp_\d+\s+(\S+)\s*\(([^;]*)\);}
+        while {[regexp -indices -start $start $pattern $text match name pins]} {
+            lassign $match first last
+            set body [string range $text {*}$pins]
+            if {![regexp {\.CLK\(([^)]*)\)} $body -> clock] || ![regexp {\.GCLK\(([^)]*)\)} $body -> gated]} {
+                puts stderr "clock gate without CLK or GCLK: [string range $text {*}$name]"
+                exit 1
+            }
+            set buffer "sg13g2_buf_1 [string range $text {*}$name] (.A($clock), .X($gated));"
+            set text [string replace $text $first $last $buffer]
+            set start [expr {$first + [string length $buffer]}]
+            incr count
+        }
+        if {$count == 0} {
+            puts stderr "no clock gate found"
+            exit 1
+        }
+        puts "broken: $count clock gates bypassed"
+    }
+    rows {
+        # DEF without rows, so its core is unknown
+        set count [regsub -all -line {^ROW .*;\n} $text {} text]
+        if {$count == 0} {
+            puts stderr "no ROW statements found"
+            exit 1
+        }
+        puts "broken: $count rows removed"
+    }
+    slew {
+        append text "\n# clock-path slew limit of the bad-input run\n"
+        append text "set_max_transition 0.1 -clock_path \[all_clocks\]\n"
+        puts "broken: set_max_transition 0.1 -clock_path added"
+    }
+    activity {
+        # every second net left out of the activity
+        set kept {}
+        set seen 0
+        set dropped 0
+        foreach line [split $text \n] {
+            if {[regexp {^\(\S+ \(T0 } $line] && [incr seen] % 2 == 0} {
+                incr dropped
+                continue
+            }
+            lappend kept $line
+        }
+        set text [join $kept \n]
+        puts "broken: $dropped nets left out of the activity"
+    }
+    default {
+        puts stderr "unknown kind $kind"
+        exit 2
+    }
+}
+
+file mkdir [file dirname $output]
+set file [open $output w]
+puts -nonewline $file $text
+close $file
