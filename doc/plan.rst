@@ -590,3 +590,99 @@ inputs) and 54 mW at the slow corner, gives a worst static drop of 0.68% on
 VDD and 0.67% on VSS against the limit of 3%, fed at the TopMetal1 pins. This
 is an estimate and not the sign-off figure, which comes from the workload's
 activity.
+
+Clock tree
+----------
+
+Each clock gets its own tree from its port, built after placement from
+sg13g2_buf_2 to sg13g2_buf_16 with an sg13g2_buf_16 at the root. The kit's
+Liberty limits every net to 8 loads, clock nets included, so a leaf cluster
+holds at most 8 sinks. Clusters are also held to 60 um across. Without that
+bound the tree used 979 buffers instead of 2,283 but came out about 0.4 ns later,
+and the later core tree cost 0.4 ns on the scan enable paths into the register
+port, whose input delay counts from the core clock's mean arrival. The branches
+behind the clock gates are balanced against the free branches, so gated and
+free flops share one latency window.
+
+The tree balances each SRAM against the flops with a string of buffers that
+drives that SRAM alone. The flow takes this string out and hangs the SRAM's
+clock pin on the branch above it, whose load count stays the same. Every SRAM
+is then clocked ahead of the flops that capture its read data, which helps the
+waveform read path (6.38 ns access) and hold into the SRAMs, whose Liberty asks
+0.37 ns of hold at the fast corner. A tree that balanced the SRAMs with the flops
+missed hold into the model tables by 0.44 ns before repair.
+
+.. table::
+
+   ===========================================  ==================================
+   rule                                         holds when
+   ===========================================  ==================================
+   fanout                                       no clock net drives more than 8
+   SRAM lead                                    each SRAM's clock pin is no later
+                                                than the earliest flop that takes
+                                                its read data, at both corners
+   ===========================================  ==================================
+
+Once the tree stands, the constraints are read again with propagated clocks, so
+that the port delays count from the mean clock arrival at the flops. Timing is
+then repaired at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V,
+-40 C for the cells and -55 C for the SRAMs) at once, each with the kit's
+standard-cell and SRAM Liberty. Setup binds at the slow corner and hold at the
+fast one. Setup is repaired to 0.05 ns and hold to 0.1 ns, to leave room for
+the routed wires and for hold into the kit's SRAMs, which is known to need
+that margin at sign-off. The stage writes the latency of both clocks and the
+lead of every SRAM to ``build/gsp/cts/clock.txt``.
+
+Routing
+-------
+
+Signals route on Metal2 to TopMetal1, with Metal1 for pin access only.
+TopMetal2 has no tracks, so nothing is routed there. Global routing keeps back
+part of each layer's capacity for the detailed router, most on the layers that
+carry the cells' pin access.
+
+.. table::
+
+   ======================  ==================
+   layer                   capacity held back
+   ======================  ==================
+   Metal2                  65%
+   Metal3                  50%
+   Metal4 to TopMetal1     15%
+   ======================  ==================
+
+Timing is repaired again on the global routes, with the margins of the clock
+tree stage. Detailed routing starts only from a global route without overflow
+and with a setup slack of at least -0.1 ns (about 1% of the period), since a
+larger miss is not worth a detailed route. Antenna violations left on the
+global routes are repaired with sg13g2_antennanp diodes, and the detailed
+router cures the rest with jumpers to upper layers. The routed database is
+extracted with the platform's rules and timed at both corners.
+
+ECO stage
+---------
+
+The ECO stage reads the routed database and its extracted parasitics. It acts
+only where setup or hold slack is negative at either corner, or where a slew,
+capacitance or fanout limit is broken, and otherwise passes the database on
+unchanged and says so in ``build/gsp/eco/eco.txt``. When it acts, it repairs
+the electrical limits, then setup to 0 ns and hold to 0.1 ns, places the new
+and resized cells with all other cells locked, removes the wires of every net
+whose pins changed, and routes those nets again. Antennas are checked after
+the route and repaired once if needed. The stage then extracts and times the
+result at both corners.
+
+Finishing
+---------
+
+The rows are filled with sg13g2_fill_8 to sg13g2_fill_1. Decap cells are not
+used, because they break the kit's Metal1 spacing rule M1.b. The final stage
+writes the DEF, the netlist without filler, the parasitics and the GDS.
+
+The GDS is streamed from the final DEF by KLayout with the platform's layer
+map, and every cell and SRAM instance takes its drawn layout from the kit's
+GDS. The merge fails on a placed cell that has no drawn layout. Pin shapes of
+the block lie on the pin purpose (datatype 2), and the merge copies any part
+of them that the drawn metal (datatype 0) does not cover onto it, since the
+rule decks and the extraction read drawn metal alone. In the current layout
+every pin already lies on drawn metal.
