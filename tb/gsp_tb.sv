@@ -1072,12 +1072,26 @@ module gsp_tb;
   endfunction
 
   task automatic write_staging(settings_t set);
-    host_write(ADDR_REGION_X, {4'(random32()), set.x_last, 4'(random32()), set.x_first});
-    host_write(ADDR_REGION_Y, {4'(random32()), set.y_last, 4'(random32()), set.y_first});
-    host_write(ADDR_WEIGHT, {24'(random32()), set.weight});
-    host_write(ADDR_LEAK, {24'(random32()), set.leak});
-    host_write(ADDR_STEP, set.steps);
-    host_write(ADDR_CONTROL, {30'(random32()), set.forced, set.arm});
+    int order [6];
+    int other;
+    int swap;
+    for (int i = 0; i < 6; i++)
+      order[i] = i;
+    for (int i = 5; i > 0; i--) begin
+      other = random_below(i + 1);
+      swap = order[i];
+      order[i] = order[other];
+      order[other] = swap;
+    end
+    for (int i = 0; i < 6; i++)
+      case (order[i])
+        0: host_write(ADDR_REGION_X, {4'(random32()), set.x_last, 4'(random32()), set.x_first});
+        1: host_write(ADDR_REGION_Y, {4'(random32()), set.y_last, 4'(random32()), set.y_first});
+        2: host_write(ADDR_WEIGHT, {24'(random32()), set.weight});
+        3: host_write(ADDR_LEAK, {24'(random32()), set.leak});
+        4: host_write(ADDR_STEP, set.steps);
+        default: host_write(ADDR_CONTROL, {30'(random32()), set.forced, set.arm});
+      endcase
   endtask
 
   task automatic commit_settings(settings_t set);
@@ -1310,11 +1324,8 @@ module gsp_tb;
   endtask
 
   // test runs
-  // both resets stay high for a few cycles before they are asserted, so that the synchronized
-  // resets fall with an edge even where the simulator starts every flop at 0 (the both_resets
-  // runs assert them from the start state instead)
   task automatic power_up(bit full_tables);
-    #130.0;
+    #0.5;
     core_reset_assert();
     reg_reset_assert();
     #(RESET_MIN + 40.0);
@@ -1560,6 +1571,11 @@ module gsp_tb;
     write_staging(random_settings());
     for (int a = ADDR_CONTROL; a <= ADDR_STEP; a++)
       host_read(16'(a));
+    for (int written = ADDR_COMMIT; written <= ADDR_STEP; written++) begin
+      host_write(16'(written), random32());
+      for (int a = ADDR_COMMIT; a <= ADDR_STEP; a++)
+        host_read(16'(a));
+    end
     host_write(ADDR_COMMIT, 32'hffff_fffe);
     host_read(ADDR_COMMIT);
     host_write(ADDR_COMMIT, 32'd1);
