@@ -63,16 +63,21 @@ equiv: $(EQUIV_DIR)/pass
 
 # sign-off
 EARLY_INPUT ?= $(SYNTH_NETLIST)
+CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: early signoff-ci signoff
 early: $(EARLY_INPUT) $(FUNC_SDC) $(SHIFT_SDC)
-	signoff run signoff/gsp.toml --early $(EARLY_INPUT)
+	signoff run signoff/gsp.toml --early $(EARLY_INPUT) --out build/signoff/early
 
 signoff-ci:
-	signoff run signoff/gsp.toml --only lock,design,bench
+	signoff run signoff/gsp.toml --only $(CI_CHECKS) --out build/signoff/ci
 
-signoff: all
-	signoff run signoff/gsp.toml
+# The whole run and the project's own checks both run, and either one failing fails the target.
+signoff: all final
+	status=0; \
+	signoff run signoff/gsp.toml --out build/signoff/gsp || status=1; \
+	$(MAKE) -k own OWN_STAGE=final || status=1; \
+	exit $$status
 
 # landing
 .PHONY: all ci ci-flow clean
