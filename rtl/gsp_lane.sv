@@ -162,10 +162,15 @@ module gsp_lane #(
       .gated_clk (clk_entry[i])
     );
 
+    logic [47:0] write_data;
     logic [47:0] data;
 
+    // pass the write data only to the entry under the write pointer. a shared bus
+    // would toggle the D pins of all ten entries on every beat.
+    assign write_data = {48{write_pointer[i]}} & start_record;
+
     always_ff @(posedge clk_entry[i]) begin
-      data <= start_record;
+      data <= write_data;
     end
 
     assign selected[i] = {48{read_pointer[i]}} & data;
