@@ -183,11 +183,11 @@ module gsp_lane #(
     end
   end
 
-  // gate stage 1 on arm or A of the incoming record. the open decision
-  // settles too late for a gate enable, and a beat with neither can't be active.
+  // stage 1 loads for an active pixel alone. its enable is the open decision, which
+  // also enables the waveform read in the same cycle, so it has that path's timing.
   gsp_clock_gate u_gate_s1 (
     .clk       (clk),
-    .enable    (in_valid & (arm | in_record[39])),
+    .enable    (in_valid & start_active),
     .scan_en   (scan_en),
     .gated_clk (clk_s1)
   );
