@@ -62,7 +62,9 @@ Each accepted beat gives exactly one output record beat and one drive word, in
 order. The record beat carries the input beat's ``tlast`` and ``tuser``. The
 first output record beat of an accepted beat completes its handshake no
 earlier than nine core cycles after the acceptance, and exactly nine when
-``rec_out_tready`` and ``drv_ready`` stay 1. With both outputs ready the block
+``rec_out_tready`` and ``drv_ready`` stay 1. The drive word completes its
+handshake no earlier than five core cycles after the acceptance, and exactly
+five under the same condition. With both outputs ready the block
 accepts a beat every cycle, apart from one beat slot for each table access.
 
 The two outputs are independent streams. When either output stalls, the whole

@@ -42,7 +42,8 @@ The beat that carries ``rec_in_tuser`` is the first beat of a frame and has
 beat column 0 and line 0. A beat that follows a beat with ``rec_in_tlast`` has
 beat column 0 and the next line. Every other beat has the beat column of the
 previous beat plus one and its line. The beat column is 10 bits and the line
-12 bits, both counting modulo their width. Both are 0 after a core reset. The
+12 bits, both counting modulo their width. Both are 0 after a core reset, so
+the first beat after it has column 0 and line 0 with or without a frame start. The
 x coordinate of lane n's pixel is the beat column times four plus n (12 bits),
 and its y coordinate is the line.
 
@@ -162,7 +163,7 @@ update opened in that frame then runs on through later frames as its record
 carries it. A write to any staging register clears commit, so only a commit
 written after the last staging write can take effect, and a set written over
 several accesses is never split across frames. After a core reset the frame
-set, the staging registers and commit are 0.
+set, every stage's copy of it, the staging registers and commit are 0.
 
 Every stage that uses a setting holds its own copy. A frame-start marker
 travels with each beat, and each stage loads its copy from the stage before it
