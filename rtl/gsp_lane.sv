@@ -89,6 +89,7 @@ module gsp_lane #(
   logic [9:0]         charge_s5;
   logic [11:0]        reflectance_new;
 
+  logic               wave_pixel;
   logic               wave_enable;
   logic               wave_write;
   logic [8:0]         wave_addr;
@@ -199,9 +200,12 @@ module gsp_lane #(
   end
 
   // waveform table
-  assign wave_enable = (in_valid & start_active) | wave_issue;
+  // the pixel address is forced to 0 when no pixel reads, so the address pins stay still
+  // through runs of resting pixels
+  assign wave_pixel  = in_valid & start_active;
+  assign wave_enable = wave_pixel | wave_issue;
   assign wave_write  = wave_issue & host_we;
-  assign wave_addr   = wave_issue ? host_addr : start_wave_addr;
+  assign wave_addr   = wave_issue ? host_addr : {9{wave_pixel}} & start_wave_addr;
 
   gsp_sram_wave u_sram_wave (
     .clk       (clk),
