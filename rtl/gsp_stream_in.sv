@@ -37,6 +37,8 @@ module gsp_stream_in #(
   logic [BEAT-1:0] in_beat;
   logic [BEAT-1:0] head_beat;
   logic [BEAT-1:0] second_beat;
+  logic            head_held;
+  logic [BEAT-1:0] second_in;
   logic            head_clk;
   logic            second_clk;
 
@@ -87,8 +89,13 @@ module gsp_stream_in #(
     head_beat <= second_valid ? second_beat : in_beat;
   end
 
+  // the second entry sees the input only while the head is held, the one case in which it
+  // loads, so its D pins stay still while beats stream through the head
+  assign head_held = head_valid & ~(advance & ~bubble_req);
+  assign second_in = {BEAT{head_held}} & in_beat;
+
   always_ff @(posedge second_clk) begin
-    second_beat <= in_beat;
+    second_beat <= second_in;
   end
 
   assign head_record = head_beat[LANES*48-1:0];

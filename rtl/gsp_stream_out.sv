@@ -46,6 +46,8 @@ module gsp_stream_out #(
   logic              drive_head_load;
   logic              drive_second_load;
   logic [RECORD-1:0] record_second;
+  logic              record_held;
+  logic [RECORD-1:0] record_second_in;
   logic              record_second_last;
   logic              record_second_first;
   logic [DRIVE-1:0]  drive_second;
@@ -119,8 +121,13 @@ module gsp_stream_out #(
     end
   end
 
+  // the second entry sees the record only while the head waits on rec_out_tready, the one
+  // case in which it loads. the port reaches these data pins alone, never an enable.
+  assign record_held = push_record & record_head_valid & ~(outputs_on & rec_out_tready);
+  assign record_second_in = {RECORD{record_held}} & record_word;
+
   always_ff @(posedge record_second_clk) begin
-    record_second <= record_word;
+    record_second <= record_second_in;
     record_second_last <= record_last;
     record_second_first <= record_first;
   end
