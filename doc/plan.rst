@@ -217,14 +217,15 @@ Record buffer
 ^^^^^^^^^^^^^
 
 Each lane writes its whole record, as the start unit leaves it and with the
-resting dwell count already applied, once at edge 1 into a ten-entry circular
-buffer. Each entry has its own clock gate. The record is read back at edge 8,
-where the fields R, Q, P and A of an active pixel are replaced by the
-pipeline's and D is forced to 0. At most eight beats lie between edge 1 and
-edge 8, so ten entries never overflow. Only the fields that the units need
-travel in stage registers, and the stage banks after edge 1 load only for an
-active pixel. An idle or resting beat therefore clocks only the input and
-output slices, one buffer entry and the valid bits.
+resting dwell count already applied, once at edge 1 into an eight-entry
+circular buffer. Each entry has its own clock gate. The record is read back at
+edge 8, where the fields R, Q, P and A of an active pixel are replaced by the
+pipeline's and D is forced to 0. A beat holds its entry from edge 1 to edge 8,
+and a stall stops writes and reads alike, so at most seven entries are in use
+and eight never overflow. Only the fields that the units need travel in stage
+registers, and the stage banks from edge 1 on load only for an active pixel.
+An idle or resting beat therefore clocks only the input and output slices, one
+buffer entry and the valid bits.
 
 Backpressure
 ^^^^^^^^^^^^
@@ -344,9 +345,16 @@ advance and the previous stage's valid bit, and for the banks after the
 waveform address also the previous stage's active flag. A bank that takes a
 host read adds the host token. Enables are computed one stage ahead from flops,
 because the drive class and the region compare settle late in the cycle and
-fan out widely. Configuration registers are gated by registered write strobes,
-and each record buffer entry by its own write select. Only the synchronizers
-and a few control flops run free.
+fan out widely. The stage 1 bank is the exception. Its enable is the open
+decision itself, which also enables the waveform read in the same cycle and
+drives one gate a lane, so it adds no late path. Configuration registers are
+gated by registered write strobes, and each record buffer entry by its own
+write select. Only the synchronizers and a few control flops run free.
+
+Wide data is held still at the inputs of banks that cannot load. The record
+buffer's write data reaches only the entry under the write pointer, the second
+entry of each slice sees its input only while the slice's head is held, and
+the waveform SRAM's pixel address is 0 in a cycle without a pixel read.
 
 Scan
 ----
@@ -640,25 +648,30 @@ Routing
 Signals route on Metal2 to TopMetal1, with Metal1 for pin access only.
 TopMetal2 has no tracks, so nothing is routed there. Global routing keeps back
 part of each layer's capacity for the detailed router, most on the layers that
-carry the cells' pin access.
+carry the cells' pin access. TopMetal1 keeps all of its tracks, because the
+straps already block most of them and it is the only vertical layer over the
+macros. With a share kept back there as well, three nets that cross lane 2's
+waveform table had two tracks between two straps and overflowed.
 
 .. table::
 
    ======================  ==================
    layer                   capacity held back
    ======================  ==================
-   Metal2                  65%
-   Metal3                  50%
-   Metal4 to TopMetal1     15%
+   Metal2, Metal3          30%
+   Metal4, Metal5          15%
+   TopMetal1               none
    ======================  ==================
 
 Timing is repaired again on the global routes, with the margins of the clock
-tree stage. Detailed routing starts only from a global route without overflow
-and with a setup slack of at least -0.1 ns (about 1% of the period), since a
-larger miss is not worth a detailed route. Antenna violations left on the
-global routes are repaired with sg13g2_antennanp diodes, and the detailed
-router cures the rest with jumpers to upper layers. The routed database is
-extracted with the platform's rules and timed at both corners.
+tree stage. The global router lists every gcell edge that stays over its
+adjusted capacity in ``build/gsp/route/congestion.rpt``. Detailed routing
+starts only when that list is empty, after the first global route and again
+after repair, and when the setup slack is at least -0.1 ns (about 1% of the
+period), since a larger miss is not worth a detailed route. Antenna violations
+left on the global routes are repaired with sg13g2_antennanp diodes, and the
+detailed router cures the rest with jumpers to upper layers. The routed
+database is extracted with the platform's rules and timed at both corners.
 
 ECO stage
 ---------

@@ -36,7 +36,9 @@ module gsp_lane #(
 
   assign resetting = ~rst_n;
 
-  localparam int ENTRIES = 10;
+  // a beat holds its entry from edge 1 to edge 8 and a stall stops writes and reads alike,
+  // so at most seven entries are ever in use
+  localparam int ENTRIES = 8;
 
   logic [7:1]         valid;
   logic [7:1]         active;
@@ -167,7 +169,7 @@ module gsp_lane #(
     logic [47:0] data;
 
     // pass the write data only to the entry under the write pointer. a shared bus
-    // would toggle the D pins of all ten entries on every beat.
+    // would toggle the D pins of every entry on every beat.
     assign write_data = {48{write_pointer[i]}} & start_record;
 
     always_ff @(posedge clk_entry[i]) begin
