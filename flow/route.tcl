@@ -8,12 +8,29 @@ set reports [file dirname $::env(OUTPUT_DB)]
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
+# The global router lists every gcell edge that stays over its adjusted capacity in the congestion
+# report, and writes none when all fit. It stops by itself only where an edge runs out of tracks
+# altogether, so the stage stops on any listed edge.
+set congestion $reports/congestion.rpt
+proc check_congestion {congestion} {
+    if {![file exists $congestion]} {
+        return
+    }
+    set file [open $congestion]
+    set edges [regexp -all {violation type} [read $file]]
+    close $file
+    if {$edges > 0} {
+        error "global route leaves $edges congested places, see $congestion"
+    }
+}
+
 # global route
-# Without -allow_congestion any overflow left stops the stage here.
 foreach {layers adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route -guide_file $reports/route.guide -congestion_report_file $reports/congestion.rpt -verbose
+file delete -force $congestion
+global_route -guide_file $reports/route.guide -congestion_report_file $congestion -verbose
+check_congestion $congestion
 estimate_parasitics -global_routing
 timing_reports $reports global_
 
@@ -25,6 +42,7 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental
+check_congestion $congestion
 estimate_parasitics -global_routing
 timing_reports $reports repaired_
 report_wire_length -summary -global_route > $reports/global_wire.txt

@@ -98,9 +98,11 @@ set setup_margin 0.05
 set hold_margin 0.1
 
 # routing
-# Metal2 and Metal3 carry the cells' pin access, so global routing leaves most of their tracks to
-# the router. The router starts only from a global route within this setup slack.
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
+# Global routing keeps back 30% of Metal2 and Metal3 for the cells' pin access and 15% of Metal4
+# and Metal5. TopMetal1 keeps all of its tracks, since the straps already block most of them and
+# it is the only vertical layer over the macros. The router starts only from a global route within
+# this setup slack.
+set route_adjustments {Metal2-Metal3 0.3 Metal4-Metal5 0.15 TopMetal1 0}
 set route_setup_floor -0.1
 set antenna_diode sg13g2_antennanp
 set extraction_rules $platform/IHP_rcx_patterns.rules
