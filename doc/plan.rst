@@ -648,10 +648,12 @@ Routing
 Signals route on Metal2 to TopMetal1, with Metal1 for pin access only.
 TopMetal2 has no tracks, so nothing is routed there. Global routing keeps back
 part of each layer's capacity for the detailed router, most on the layers that
-carry the cells' pin access. TopMetal1 keeps all of its tracks, because the
-straps already block most of them and it is the only vertical layer over the
-macros. With a share kept back there as well, three nets that cross lane 2's
-waveform table had two tracks between two straps and overflowed.
+carry the cells' pin access. With 65% kept back on Metal2 and 50% on Metal3,
+the mouth of lane 1's channel below its waveform table overflowed by a track.
+TopMetal1 keeps all of its tracks, because the straps already block most of
+them and it is the only vertical layer over the macros. With 15% kept back
+there, three nets at the foot of lane 2's waveform table shared two tracks
+between straps and overflowed.
 
 .. table::
 
