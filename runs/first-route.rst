@@ -53,6 +53,13 @@ hold). The ECO stage found nothing below zero and passed the database on. The
 GDS merge found a drawn layout for every placed cell and no pin shape off the
 drawn metal.
 
+Both of the stages' own stops were seen to fail once on a bad input. With the
+setup floor raised to 1.0 ns, the routing stage stopped before detailed
+routing ("setup slack on global routes is 0.538 ns, below 1.0 ns") and wrote
+no database. With the waveform table's GDS left out, the merge stopped ("cells
+without a drawn layout: RM_IHPSG13_1P_512x32_c2_bm_bist") and wrote no GDS. The
+copy of bare pin shapes onto drawn metal has not yet had a pin to copy.
+
 A run of the sign-off timing checks alone (slack, electrical and clocks) on
 this layout gave a setup slack of +0.729 ns and a hold slack of +0.068 ns and
 passed all three. The rest of the sign-off was not run on this layout.

@@ -1,8 +1,9 @@
 Layout runs
 ===========
 
-Each run that decided something has a record of its own. Slacks are in ns, with setup at the slow corner and hold at
-the fast corner. Cell area counts the standard cells without filler, in um2.
+Each run that decided something has a record of its own. Slacks are in ns,
+with setup at the slow corner and hold at the fast corner. Cell area counts the
+standard cells without filler, in um2.
 
 .. table::
 
@@ -16,12 +17,19 @@ the fast corner. Cell area counts the standard cells without filler, in um2.
    4    eco-hold-margin   ECO trial, routed           +0.530   0      +0.116   0         0      559,835
    5    netlist-names     whole sign-off, stopped     +0.530   0      +0.052   0         0      551,929
    6    first-signoff     whole sign-off              +0.729   0      +0.068   0         0      551,930
+   7    second-signoff    whole sign-off              +0.745   0      +0.071   3         0      552,644
+   8    route-congestion  routed, extracted, GDS      +0.442   0      +0.078   0         0      533,813
    ===  ================  ==========================  =======  =====  =======  ========  =====  =======
 
-Runs 1 to 5 give the flow's own timing, on placement estimates before routing
-and on its own extraction after it. Run 6 gives the sign-off's timing.
+Runs 1 to 5 and 8 give the flow's own timing, on placement estimates before
+routing and on its own extraction after it. Runs 6 and 7 give the sign-off's
+timing. The overflow of run 7 counts the gcell edges that its global route left
+over their adjusted capacity. The RTL changed while these runs were made, so
+runs 1 to 6 are built from a synthesized netlist of 20,454 cells, run 7 from
+one of 20,399 cells and run 8 from one of 21,890 cells.
 
-The pictures ``sram-clock-lift.png``, ``first-route.png`` and
-``eco-hold-margin.png`` show the layouts of runs 2 to 4. They are drawn from
-each run's DEF by ``flow/picture.tcl`` and scaled to 1000 pixels wide with 64
-colours by ImageMagick (``convert -resize 1000x -colors 64``).
+The pictures ``sram-clock-lift.png``, ``first-route.png``,
+``eco-hold-margin.png`` and ``route-congestion.png`` show the layouts of runs
+2, 3, 4 and 8. They are drawn from each run's DEF by ``flow/picture.tcl`` and
+scaled to 1000 pixels wide with 64 colours by ImageMagick (``convert -resize
+1000x -colors 64``).
