@@ -609,9 +609,10 @@ Liberty limits every net to 8 loads, clock nets included, so a leaf cluster
 holds at most 8 sinks. Clusters are also held to 60 um across. Without that
 bound the tree used 979 buffers instead of 2,283 but came out about 0.4 ns later,
 and the later core tree cost 0.4 ns on the scan enable paths into the register
-port, whose input delay counts from the core clock's mean arrival. The branches
-behind the clock gates are balanced against the free branches, so gated and
-free flops share one latency window.
+port, whose input delay counts from the core clock's mean arrival. No buffer
+distance is set for the root, because the tree builder buffers long clock
+wires as it builds the tree. The branches behind the clock gates are balanced
+against the free branches, so gated and free flops share one latency window.
 
 The tree balances each SRAM against the flops with a string of buffers that
 drives that SRAM alone. The flow takes this string out and hangs the SRAM's
