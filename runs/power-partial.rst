@@ -1,4 +1,4 @@
-Run 7: power-partial
+Run 9: power-partial
 ====================
 
 The bench's partial run (a region of a quarter of the streamed pixels, 40,000
