@@ -19,14 +19,17 @@ standard cells without filler, in um2.
    6    first-signoff     whole sign-off              +0.729   0      +0.068   0         0      551,930
    7    second-signoff    whole sign-off              +0.745   0      +0.071   3         0      552,644
    8    route-congestion  routed, extracted, GDS      +0.442   0      +0.078   0         0      533,813
+   9    third-signoff     whole sign-off, PASS        +0.647   0      +0.090   0         0      533,813
    ===  ================  ==========================  =======  =====  =======  ========  =====  =======
 
 Runs 1 to 5 and 8 give the flow's own timing, on placement estimates before
-routing and on its own extraction after it. Runs 6 and 7 give the sign-off's
-timing. The overflow of run 7 counts the gcell edges that its global route left
+routing and on its own extraction after it. Runs 6, 7 and 9 give the
+sign-off's timing. The overflow of run 7 counts the gcell edges that its global route left
 over their adjusted capacity. The RTL changed while these runs were made, so
 runs 1 to 6 are built from a synthesized netlist of 20,454 cells, run 7 from
-one of 20,399 cells and run 8 from one of 21,890 cells.
+one of 20,399 cells and runs 8 and 9 from one of 21,890 cells.
+``signoff.csv`` holds the main figures of run 9, written by the sign-off
+command's ``--record``.
 
 The pictures ``sram-clock-lift.png``, ``first-route.png``,
 ``eco-hold-margin.png`` and ``route-congestion.png`` show the layouts of runs
