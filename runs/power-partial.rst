@@ -127,10 +127,29 @@ slice. That changes the pipeline and the timing of ``rec_out_tdata``, and an
 estimate of 0.8 mW for it would still leave the ratio near 50%, so it was not
 tried and is open for the design review.
 
-Not checked: the stage 1 gate's enable and the path from ``rec_out_tready`` to
-the second record entry were timed on the placed netlist with ideal clocks
-only (2.7 ns and 2.19 ns of slack at the slow corner), not after the clock
-tree or routing. The power figures were not taken on a routed layout or with
-the sign-off's parasitics. The placed netlist was proved equal to the RTL, the
-floorplan check passed and 98.8% of the flops are gated, but the floorplan
-figures in the specification still rest on the netlist of 20,454 cells.
+The clock tree adds power that does not scale with the active pixels, so the
+ratio is worse on a layout with a tree. The same runs on the clock tree
+stage's netlist, still with placement parasitics, give the figures below. That
+stage writes no netlist, so one was written from its database for these runs.
+The stage met setup by 0.422 ns and hold by 0.100 ns after the changes (0.502
+ns and 0.100 ns before).
+
+.. table::
+
+   ==========  ========  =======  ============  ===========
+   run         before    after    ratio before  ratio after
+               (mW)      (mW)
+   ==========  ========  =======  ============  ===========
+   idle        2.432     2.384    8.3%          8.5%
+   partial     18.017    15.442   61.3%         55.3%
+   workload    29.374    27.927
+   ==========  ========  =======  ============  ===========
+
+Not checked: the path from ``rec_out_tready`` to the second record entry was
+timed on the placed netlist with ideal clocks only (2.19 ns of slack at the
+slow corner). The stage 1 gate's enable has 2.58 ns of slack at the slow corner
+after the clock tree, but neither path was timed after routing. The power
+figures were not taken on a routed layout or with the sign-off's parasitics.
+The placed netlist was proved equal to the RTL, the floorplan check passed and
+98.8% of the flops are gated, but the floorplan figures in the specification
+still rest on the netlist of 20,454 cells.
