@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work, and the
 cases below were worked through it. A second reading of the plan added the
-cases D1 to D5. Each row gives the failing case, its severity, the fix now in
-the specification, and the testbench run or layout run that covers it. The
-testbench runs are named by their ``+test`` value.
+cases D1 to D5, and the power work added D6. Each row gives the failing case,
+its severity, the fix now in the specification, and the testbench run or
+layout run that covers it. The testbench runs are named by their ``+test``
+value.
 
 .. table::
 
@@ -18,9 +19,10 @@ testbench runs are named by their ``+test`` value.
          fail the same way
    R2    A region moved in two writes is split by a      serious   Settings are staged and taken only at a frame       ``settings``
          frame that starts between them                            start with commit set, which then clears
-   R3    With the record carried as a shift through      serious   A ten-entry gated record buffer per lane, and       power runs ``idle``, ``partial``
-         eight stages, partial load is 50 to 65% of                stage banks gated by the active flag                and ``workload`` (not yet run on a
-         full load against the limit of 40%                                                                            netlist)
+   R3    With the record carried as a shift through      serious   A gated record buffer per lane, and stage banks     power runs ``idle``, ``partial``
+         eight stages, partial load is 50 to 65% of                gated by the active flag. Still open: the placed    and ``workload`` on the placed
+         full load against the limit of 40%                        netlist gives 52.6% (run 9), since a resting beat   netlist (``make own-power``)
+                                                                   still passes three 192-bit register stages
    R4    A host table read riding a bubble loses its     serious   The read is captured at a fixed edge after issue,   ``tables``
          word to the pixel behind it                               and the register file copies it one edge later
    R5    A register-port reset lets a late acknowledge   serious   The core drops an unissued access when its          ``reg_reset``
@@ -55,4 +57,7 @@ testbench runs are named by their ``+test`` value.
    D5    The lifetime of arm and force was open, and a   serious   Arm and force act in exactly the frame that takes   ``settings``
          pixel could reopen without end                            a commit, and are 0 in later frames until the
                                                                    next commit
+   D6    A ten-entry record buffer clocks and holds      minor     Eight entries. At most seven beats lie between      every run, and a six-entry trial
+         three entries that no beat can use                        edge 1 and edge 8 under one advance, so one         that fails ten runs (run 9)
+                                                                   entry is spare
    ====  ==============================================  ========  ==================================================  ==================================
