@@ -15,9 +15,9 @@ Ports
    =================  ===  =====  ========  ==============================================
    port               dir  width  clock     use
    =================  ===  =====  ========  ==============================================
-   core_clk           in   1               core clock, 115 MHz
+   core_clk           in   1      none      core clock, 115 MHz
    core_rst_n         in   1      async     core reset, active low
-   reg_clk            in   1               register port clock, 25 MHz
+   reg_clk            in   1      none      register port clock, 25 MHz
    reg_rst_n          in   1      async     register port reset, active low
    rec_in_tvalid      in   1      core_clk  record beat valid
    rec_in_tready      out  1      core_clk  record beat accepted
@@ -41,8 +41,8 @@ Ports
    reg_wdata          in   32     reg_clk   write data
    reg_ack            out  1      reg_clk   acknowledge level
    reg_rdata          out  32     reg_clk   read data, valid while reg_ack is 1
-   scan_en            in   1               scan shift enable
-   test_mode          in   1               test mode, 0 in functional use
+   scan_en            in   1      none      scan shift enable
+   test_mode          in   1      none      test mode, 0 in functional use
    scan_in            in   8      core_clk  scan chain inputs (chain 7 on reg_clk)
    scan_out           out  8      core_clk  scan chain outputs (chain 7 on reg_clk)
    =================  ===  =====  ========  ==============================================
