@@ -6,6 +6,9 @@ proc timing_reports {reports {prefix ""}} {
     report_worst_slack -min -digits 3 >> $summary
     report_tns -min -digits 3 >> $summary
     foreach corner $corners {
+        set file [open $summary a]
+        puts $file "\n$corner corner, setup then hold"
+        close $file
         report_checks -path_delay max -corner $corner -format slack_only -digits 3 >> $summary
         report_checks -path_delay min -corner $corner -format slack_only -digits 3 >> $summary
         report_checks -path_delay max -corner $corner -group_path_count 5 -sort_by_slack \
