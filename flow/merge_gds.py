@@ -1,14 +1,13 @@
 import klayout.db as db
 
-lyt = layer_technology
-lefs = lef_files.split()
-libraries = gds_files.split()
+# Faults are raised as RuntimeError, because klayout -r ends with status 0 on a SystemExit that
+# carries a message.
 
 technology = db.Technology()
-technology.load(lyt)
+technology.load(layer_technology)
 options = technology.load_layout_options
 config = options.lefdef_config
-config.lef_files = lefs
+config.lef_files = lef_files.split()
 config.map_file = layer_map
 config.read_lef_with_def = False
 
@@ -17,7 +16,7 @@ config.read_lef_with_def = False
 # place of its LEF view.
 layouts = []
 drawn = set()
-for path in libraries:
+for path in gds_files.split():
     library = db.Layout()
     library.read(path)
     layouts.append(library)
