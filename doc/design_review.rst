@@ -21,7 +21,7 @@ value.
          frame that starts between them                            start with commit set, which then clears
    R3    With the record carried as a shift through      serious   A gated record buffer per lane, and stage banks     power runs ``idle``, ``partial``
          eight stages, partial load is 50 to 65% of                gated by the active flag. Still open: the placed    and ``workload`` on the placed
-         full load against the limit of 40%                        netlist gives 52.6% (run 9), since a resting beat   netlist (``make own-power``)
+         full load against the limit of 40%                        netlist gives 52.6% (run 10), since a resting beat   netlist (``make own-power``)
                                                                    still passes three 192-bit register stages
    R4    A host table read riding a bubble loses its     serious   The read is captured at a fixed edge after issue,   ``tables``
          word to the pixel behind it                               and the register file copies it one edge later
@@ -58,6 +58,6 @@ value.
          pixel could reopen without end                            a commit, and are 0 in later frames until the
                                                                    next commit
    D6    A ten-entry record buffer clocks and holds      minor     Eight entries. At most seven beats lie between      every run, and a six-entry trial
-         three entries that no beat can use                        edge 1 and edge 8 under one advance, so one         that fails ten runs (run 9)
+         three entries that no beat can use                        edge 1 and edge 8 under one advance, so one         that fails ten runs (run 10)
                                                                    entry is spare
    ====  ==============================================  ========  ==================================================  ==================================

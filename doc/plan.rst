@@ -401,21 +401,22 @@ The die is a rectangle of 1.6 to 1 with its long edge south, against the DMA.
 The core is cut into four vertical slices of equal width, one a lane, in the
 order of the lanes' pins on the south edge. The outline is computed by the
 floorplan step from the synthesized netlist, so that cells and macros fill 54%
-of the core once scan, the clock tree and repair are in. The outline is fixed
-at RTL freeze. The figures in this section are those of the netlist of 20,454
-cells and 5,083 flops.
+of the core once scan, the clock tree and repair are in. The outline was fixed
+at RTL freeze from the netlist of 21,890 cells and 4,683 flops, which the
+figures in this section are taken from. Since then the floorplan stage keeps
+the frozen core and reports a netlist that would ask for another.
 
 .. table::
 
    ===========================================================  ==============
    area                                                         um2
    ===========================================================  ==============
-   standard cells as synthesized (flops 249,023)                397,129
-   scan swap, 14.5 um2 for each flop                            73,781
-   clock tree, scan enable tree, port buffers and repair (8%)   37,673
-   planned standard cells                                       508,582
+   standard cells as synthesized (flops 229,420)                389,720
+   scan swap, 14.5 um2 for each flop                            67,975
+   clock tree, scan enable tree, port buffers and repair (8%)   36,616
+   planned standard cells                                       494,311
    macros, 4 x (79,719.9 + 93,180.5)                            691,602
-   core at 54% utilization                                      2,222,563
+   core at 54% utilization                                      2,196,135
    ===========================================================  ==============
 
 The scan allowance is exact, because every sg13g2_dfrbpq_1 is swapped for an
@@ -429,9 +430,9 @@ and the height is the area over that width, rounded up to whole 3.78 um rows.
    ============================  =========================
    dimension                     um
    ============================  =========================
-   slice width                   471.84 (983 sites)
-   core                          1887.36 x 1179.36
-   die                           1907.52 x 1202.04
+   slice width                   468.96 (977 sites)
+   core                          1875.84 x 1171.80
+   die                           1896.00 x 1194.48
    margin, west and east         10.08 (21 sites)
    margin, south and north       11.34 (3 rows)
    ============================  =========================
@@ -440,8 +441,9 @@ Both margins are whole multiples of the 0.48 um and 0.42 um track pitches, so
 the Metal1 to Metal5 tracks, laid from the die origin at 0.48 um in x and
 0.42 um in y, fall on the cells' own grid. TopMetal1 keeps the LEF's 3.28 um
 tracks, and TopMetal2 has no tracks. At the floorplan the cells after the scan
-swap and the macros fill 52.2% of the core (53.9% with the allowance). After
-placement they fill 54.5%.
+swap and the macros fill 52.3% of the core (54.0% with the allowance). After
+placement they fill 54.3%. The frozen core is 2,198,109 um2 and the die
+2,264,734 um2.
 
 Macros
 ^^^^^^
@@ -463,8 +465,8 @@ master name and by the lane index in its instance path (``g_lane[n]``).
 
 Neighbouring slices' macros stand back to back across a gap of 10 um, half of
 it in each slice, and the outer macros stand 5 um from the core's west and east
-edges. The channel is what the slice leaves, 471.84 - 10 - 118.78 - 191.34 =
-151.72 um. Below the model tables the south band is 394.88 um tall, and below
+edges. The channel is what the slice leaves, 468.96 - 10 - 118.78 - 191.34 =
+148.84 um. Below the model tables the south band is 387.32 um tall, and below
 each waveform table the lane's area widens to the back of the next model
 table.
 
@@ -473,14 +475,14 @@ table.
    ====  ==================  ==================  ==================
    lane  slice x (um)        model table x (um)  waveform table x (um)
    ====  ==================  ==================  ==================
-   0     10.08 to 481.92     15.08 to 133.86     285.58 to 476.92
-   1     481.92 to 953.76    486.92 to 605.70    757.42 to 948.76
-   2     953.76 to 1425.60   958.76 to 1077.54   1229.26 to 1420.60
-   3     1425.60 to 1897.44  1430.60 to 1549.38  1701.10 to 1892.44
+   0     10.08 to 479.04     15.08 to 133.86     282.70 to 474.04
+   1     479.04 to 948.00    484.04 to 602.82    751.66 to 943.00
+   2     948.00 to 1416.96   953.00 to 1071.78   1220.62 to 1411.96
+   3     1416.96 to 1885.92  1421.96 to 1540.74  1689.58 to 1880.92
    ====  ==================  ==================  ==================
 
-The model tables span y = 406.22 to 1190.70 um and the waveform tables
-y = 774.06 to 1190.70 um.
+The model tables span y = 398.66 to 1183.14 um and the waveform tables
+y = 766.50 to 1183.14 um.
 
 Keep-outs
 ^^^^^^^^^
@@ -589,9 +591,9 @@ A strap that crosses a macro's stripe of its own net reaches it through stacked
 vias from TopMetal1 through Metal5 to Metal4. Each band's pair thus reaches
 every stripe of that band, and every strap reaches all VSS! stripes and the
 four full-depth VDD! stripes. The grid has 32 pairs, eight in each slice, at an
-average pitch of 59 um. Their centres in slice 0 are 51.96, 114.36, 178.20,
-241.56, 304.92, 354.36, 403.80 and 463.80 um, and the other slices repeat them
-at 471.84 um steps, except that the last pair of lane 3 stands at 1861.08 um.
+average pitch of 59 um. Their centres in slice 0 are 51.96, 114.36, 177.24,
+239.64, 302.04, 351.48, 400.92 and 460.92 um, and the other slices repeat them
+at 468.96 um steps, except that the last pair of lane 3 stands at 1849.56 um.
 
 No Metal5 straps are drawn, because the drop does not need them. The grid
 estimate at placement, with vectorless activity (0.2 toggles a cycle on the

@@ -36,12 +36,21 @@ foreach inst [$block getInsts] {
 
 # outline
 # The core is four slices of whole sites and a whole number of rows, rounded up from the area
-# that the utilization asks for.
+# that the utilization asks for. Since RTL freeze the core keeps its frozen size, and the stage
+# reports a netlist that would ask for another.
 set planned_area [expr {($cell_area + $scan_area) * (1.0 + $later_cells)}]
 set core_target [expr {($planned_area + $macro_area) / $utilization}]
 set slice_width [expr {$site_width * ceil(sqrt($core_target * $aspect_ratio) / $lanes / $site_width)}]
 set core_width [expr {$slice_width * $lanes}]
 set core_height [expr {$row_height * ceil($core_target / $core_width / $row_height)}]
+lassign $core_size frozen_width frozen_height
+if {abs($core_width - $frozen_width) > 0.005 || abs($core_height - $frozen_height) > 0.005} {
+    puts [format "netlist asks for a core of %.2f x %.2f um, frozen at %.2f x %.2f um" \
+        $core_width $core_height $frozen_width $frozen_height]
+}
+set core_width $frozen_width
+set core_height $frozen_height
+set slice_width [expr {$core_width / $lanes}]
 lassign $die_margin margin_x margin_y
 set core_x0 $margin_x
 set core_y0 $margin_y

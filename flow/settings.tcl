@@ -27,6 +27,8 @@ set site CoreSite
 set site_width 0.48
 set row_height 3.78
 set die_margin {10.08 11.34}
+# Core frozen at RTL freeze, from the netlist of 21,890 cells at 54% utilization and 1.6 to 1.
+set core_size {1875.84 1171.80}
 # Share of the scanned cell area that the clock tree, the scan enable tree, port buffers and
 # repair are expected to add after the floorplan.
 set later_cells 0.08

@@ -1,5 +1,5 @@
-Run 9: power-partial
-====================
+Run 10: power-partial
+=====================
 
 The bench's partial run (a region of a quarter of the streamed pixels, 40,000
 beats) drew 60.0% of the full-load standard-cell power, against the
