@@ -66,3 +66,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement. The RTL ties scan_out low and reads no scan_in"
+
+# power and drop over the workload's steady streaming, not its table loads
+[power]
+workload = "test=workload"
+from_ns = "activity_start_ns"
+to_ns = "activity_end_ns"
