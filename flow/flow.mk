@@ -117,6 +117,27 @@ eco: $(ECO_DIR)/gsp.odb
 finish: $(FINAL_DIR)/gsp.gds
 final: $(FINAL_DIR)/gsp.gds $(FINAL_DIR)/gsp.png
 
+# hand-off views
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,gsp.lef gsp_slow.lib gsp_fast.lib gsp_slow.spef \
+    gsp_fast.spef gsp.v gsp.gds gsp_func.sdc gsp_shift.sdc)
+
+$(HANDOFF_DIR)/inputs.sha256: $(FINAL_DIR)/gsp.odb $(FINAL_DIR)/gsp.v $(FINAL_DIR)/gsp.gds $(FUNC_SDC) \
+        $(SHIFT_SDC) flow/settings.tcl flow/handoff.tcl tools/tools.mk FORCE
+	$(content_stamp)
+
+# Each corner's timing view is written in a session that has loaded only that corner.
+$(HANDOFF_VIEWS) &: $(HANDOFF_DIR)/inputs.sha256
+	$(call layout_step,flow/handoff.tcl,$(HANDOFF_DIR)/slow.log, \
+	    CORNER=slow SDC=$(FUNC_SDC) INPUT_DB=$(FINAL_DIR)/gsp.odb OUTPUT_DIR=$(HANDOFF_DIR) \
+	    OUTPUT_LEF=$(HANDOFF_DIR)/gsp.lef)
+	$(call layout_step,flow/handoff.tcl,$(HANDOFF_DIR)/fast.log, \
+	    CORNER=fast SDC=$(FUNC_SDC) INPUT_DB=$(FINAL_DIR)/gsp.odb OUTPUT_DIR=$(HANDOFF_DIR))
+	cp $(FINAL_DIR)/gsp.v $(FINAL_DIR)/gsp.gds $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+
 # A whole sign-off run takes most of an hour.
 signoff-run: final
 	signoff run signoff/gsp.toml --out build/signoff/gsp
@@ -150,6 +171,6 @@ check-floorplan-test: $(PLACE_DIR)/gsp.def $(FLOORPLAN_DIR)/gsp.def
 
 # hand-over to the top Makefile
 FLOW_NETLIST := $(PLACE_DIR)/gsp.v
-FLOW_TARGETS := place picture check-floorplan final
+FLOW_TARGETS := place picture check-floorplan final handoff
 EARLY_INPUT := $(PLACE_DIR)/gsp.def
 FLOW_CI_TARGETS := place check-floorplan check-floorplan-test
