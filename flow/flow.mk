@@ -121,6 +121,8 @@ final: $(FINAL_DIR)/gsp.gds $(FINAL_DIR)/gsp.png
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,gsp.lef gsp_slow.lib gsp_fast.lib gsp_slow.spef \
     gsp_fast.spef gsp.v gsp.gds gsp_func.sdc gsp_shift.sdc)
+STA := sta
+STA_FLAGS := -no_init -no_splash -exit
 
 $(HANDOFF_DIR)/inputs.sha256: $(FINAL_DIR)/gsp.odb $(FINAL_DIR)/gsp.v $(FINAL_DIR)/gsp.gds $(FUNC_SDC) \
         $(SHIFT_SDC) flow/settings.tcl flow/handoff.tcl tools/tools.mk FORCE
@@ -135,8 +137,29 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_DIR)/inputs.sha256
 	    CORNER=fast SDC=$(FUNC_SDC) INPUT_DB=$(FINAL_DIR)/gsp.odb OUTPUT_DIR=$(HANDOFF_DIR))
 	cp $(FINAL_DIR)/gsp.v $(FINAL_DIR)/gsp.gds $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
 
+# view checks
+# The ports are compared with the synthesized netlist, which comes from the RTL and not from
+# the layout that wrote the views.
+HANDOFF_CHECKS := scripts/check_lef.tcl scripts/check_liberty.tcl scripts/netlist_ports.tcl
+
+$(HANDOFF_DIR)/checks.txt: $(HANDOFF_VIEWS) $(SYNTH_NETLIST) $(HANDOFF_CHECKS)
+	rm -f $@
+	LEF=$(HANDOFF_DIR)/gsp.lef NETLIST=$(SYNTH_NETLIST) $(PNR) $(PNR_FLAGS) scripts/check_lef.tcl \
+	    >$(HANDOFF_DIR)/check_lef.log 2>&1 || { grep -E '^(FAIL|Error)' $(HANDOFF_DIR)/check_lef.log; exit 1; }
+	for corner in slow fast; do \
+	    CORNER=$$corner LIB=$(HANDOFF_DIR)/gsp_$$corner.lib NETLIST=$(SYNTH_NETLIST) \
+	        CHECK_DIR=$(HANDOFF_DIR)/check $(STA) $(STA_FLAGS) scripts/check_liberty.tcl </dev/null \
+	        >$(HANDOFF_DIR)/check_$$corner.log 2>&1 \
+	        || { grep -E '^(FAIL|Error)' $(HANDOFF_DIR)/check_$$corner.log; exit 1; }; \
+	done
+	grep -h -E '^check_(lef|liberty) PASS' $(HANDOFF_DIR)/check_lef.log $(HANDOFF_DIR)/check_slow.log \
+	    $(HANDOFF_DIR)/check_fast.log >$@.new
+	test $$(wc -l <$@.new) -eq 3 || { echo "FAIL handoff: a view check left no verdict"; exit 1; }
+	mv $@.new $@
+	cat $@
+
 .PHONY: handoff
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_DIR)/checks.txt
 
 # A whole sign-off run takes most of an hour.
 signoff-run: final
