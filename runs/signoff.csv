@@ -11,7 +11,7 @@ gsp,exceptions,18
 gsp,hold_slack_ns,0.089903
 gsp,max_delays_ns,68.695
 gsp,period_ns,8.695
-gsp,power_mw,10.2727
+gsp,power_mw,73.5275
 gsp,setup_slack_ns,0.647416
 gsp,synth_cells,21882
 gsp,timed_endpoints,26021
