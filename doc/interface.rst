@@ -137,8 +137,9 @@ Order where requests meet
    ===============================================  =========================================================
    table access against pixel reads                 The access takes a bubble. Beats accepted before the bubble
                                                     read the old word and beats after it the new word
-   table read while the outputs stall               Completes with the addressed word. Pixels in the pipeline
-                                                    are unchanged
+   table read while the outputs stall               An issued read completes with the addressed word, and one
+                                                    that waits for its bubble completes after the stall.
+                                                    Pixels in the pipeline are unchanged
    frame start against a staging write at one edge  The frame takes the staged set from before the write, and
                                                     the write clears commit
    frame start against a COMMIT write at one edge   The frame start acts first, then the write sets or clears
