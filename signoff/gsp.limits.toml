@@ -78,3 +78,8 @@ min = 460.0
 [[goal]]
 figure = "bench_latency_cycles"    # FIGURE latency_cycles: record-in to record-out, no backpressure
 max = 10
+
+# outline, fixed at RTL freeze: die 1896.00 x 1194.48 um (core 1875.84 x 1171.80 um at 54% utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 2264735
