@@ -193,9 +193,10 @@ Every stage moves on one global advance signal, so the lanes stay in step.
    ====  ===============================================================
    edge  work completed at this edge
    ====  ===============================================================
-   0     record and target beats captured in the joined input slice
+   0     record written to the lane's record queue, and target beat
+         captured in the joined input slice
    1     region compare and open decision; waveform address latched by
-         the waveform SRAM; record written to the lane's record buffer
+         the waveform SRAM
    2     waveform word captured beside the macro pins
    3     code select and close decision; model address latched by the
          model SRAM
@@ -204,8 +205,8 @@ Every stage moves on one global advance signal, so the lanes stay in step.
    5     slope products of both bands; charge sum, round and saturate
    6     band sums, round and saturate
    7     band difference times temperature weight
-   8     blend add, round and saturate; record read from the record
-         buffer, merged and written into the record output slice
+   8     blend add, round and saturate, written into a result slot with
+         the active pixel's other fields; record offered at the pins
    ====  ===============================================================
 
 The output handshake can complete at edge 9, so the record-in to record-out
@@ -213,31 +214,50 @@ latency is 9 core cycles without backpressure, against the limit of 10.
 Throughput is four pixels every cycle, 460.03 Mpix/s at 8.695 ns, with no
 bubble at line or frame ends.
 
-Record buffer
-^^^^^^^^^^^^^
+Record queue
+^^^^^^^^^^^^
 
-Each lane writes its whole record, as the start unit leaves it and with the
-resting dwell count already applied, once at edge 1 into an eight-entry
-circular buffer. Each entry has its own clock gate. The record is read back at
-edge 8, where the fields R, Q, P and A of an active pixel are replaced by the
-pipeline's and D is forced to 0. A beat holds its entry from edge 1 to edge 8,
-and a stall stops writes and reads alike, so at most seven entries are in use
-and eight never overflow. Only the fields that the units need travel in stage
-registers, and the stage banks from edge 1 on load only for an active pixel.
-An idle or resting beat therefore clocks only the input and output slices, one
-buffer entry and the valid bits.
+Each lane writes every record once, straight from ``rec_in_tdata`` and with
+the resting dwell count already applied, into an eleven-entry record queue,
+and the record stays in its entry until it leaves at the pins. Each entry has
+its own clock gate, whose enable is the handshake itself, and only the entry
+under the write pointer sees the port data. Three one-hot pointers move
+through the queue in the order of acceptance. The write pointer moves on every
+accepted beat, the take pointer when the beat enters stage 1, and the output
+pointer when the record output handshake completes. The start unit reads the
+entry under the take pointer, and ``rec_out_tdata`` is driven from the entry
+under the output pointer.
+
+A beat holds its entry from edge 0 until its output handshake. At most two
+beats wait in the input slice, seven lie in stages 1 to 7 and two wait at the
+output, so at most eleven entries are in use, and a beat is accepted only while
+the input slice holds at most one, that is while at most ten are in use. The
+entry under the write pointer is therefore always free.
+
+The fields R, Q, P and A of an active pixel come from one of two result slots
+a lane, which load at edge 8 for an active pixel alone, and D is then 0. An
+update opened in the frame also takes G from the target and the top four bits
+of W from it, so the target travels with the active pixel's stages. A flag a
+slot marks whether the record in the output position is active, and a write
+and a read select choose the slot in the order of the records. Only the fields
+that the units need travel in stage registers, and the stage banks from edge
+1 on load only for an active pixel. An idle or resting beat therefore clocks
+only one queue entry, the target slice, the pointers and the valid bits.
 
 Backpressure
 ^^^^^^^^^^^^
 
-The record output slice and the drive output slice each hold two entries.
-Advance is high when both slices hold at most one entry, and is computed from
+The record output position and the drive output slice each hold two entries.
+The record output position holds no data of its own. It counts the records
+between edge 8 and their handshake, which stay in their queue entries and
+result slots. Advance is high when both hold at most one entry, and is computed from
 their registered occupancy alone, so ``rec_out_tready`` and ``drv_ready``
 never reach a pipeline enable in the same cycle. With both outputs always
 ready each slice holds one entry and advance stays high.
 
 The record and target beats are accepted together. The joined input slice
-holds two entries and registers its space flag. Each stream's ready is that
+holds two entries of the target beat and the frame flags, and registers its
+space flag. Each stream's ready is that
 flag ANDed with the other stream's valid, so a record never waits inside the
 block for its target. A beat leaves the input slice on advance unless a bubble
 is being inserted for a host table access.
@@ -348,11 +368,11 @@ because the drive class and the region compare settle late in the cycle and
 fan out widely. The stage 1 bank is the exception. Its enable is the open
 decision itself, which also enables the waveform read in the same cycle and
 drives one gate a lane, so it adds no late path. Configuration registers are
-gated by registered write strobes, and each record buffer entry by its own
-write select. Only the synchronizers and a few control flops run free.
+gated by registered write strobes, and each record queue entry by the
+handshake and its write pointer bit. Only the synchronizers and a few control flops run free.
 
 Wide data is held still at the inputs of banks that cannot load. The record
-buffer's write data reaches only the entry under the write pointer, the second
+queue's write data reaches only the entry under the write pointer, the second
 entry of each slice sees its input only while the slice's head is held, and
 the waveform SRAM's pixel address is 0 in a cycle without a pixel read.
 
@@ -374,15 +394,18 @@ Module plan
    module            contents
    ================  ==========================================================
    gsp               top: clock and reset wrappers, the units below, scan ports
-   gsp_stream_in     joined input slice, bubble insertion
+   gsp_stream_in     joined input slice, queue write and take pointers, bubble
+                     insertion
    gsp_frame         beat control pipeline, coordinates, frame set and its
                      per-stage copies
-   gsp_lane          one lane: the four units, record buffer, two SRAM wrappers
+   gsp_lane          one lane: the four units, record queue, result slots, two
+                     SRAM wrappers
    gsp_start         region compare, open decision, waveform address
    gsp_waveform      waveform capture, code select, close decision
    gsp_model         model capture, slope products, band sums, blend
    gsp_charge        leak product and charge sum
-   gsp_stream_out    record and drive output slices, advance
+   gsp_stream_out    record output count, queue output pointer, result slot
+                     selects, drive output slice, advance
    gsp_host_port     register side of the bridge
    gsp_regs          core side of the bridge, register file, table sequencer
    gsp_sram_wave     waveform macro wrapper

@@ -1,5 +1,6 @@
 module gsp #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int ENTRIES = 11
 ) (
   input  logic                  core_clk,
   input  logic                  core_rst_n,
@@ -48,7 +49,12 @@ module gsp #(
   logic                  bubble_req;
   logic                  beat_take;
   logic                  bubble_take;
-  logic [LANES*48-1:0]   head_record;
+  logic                  accept;
+  logic [ENTRIES-1:0]    write_pointer;
+  logic [ENTRIES-1:0]    take_pointer;
+  logic [ENTRIES-1:0]    output_pointer;
+  logic                  result_write;
+  logic                  result_read;
   logic [LANES*4-1:0]    head_target;
   logic                  head_last;
   logic                  head_first;
@@ -88,7 +94,6 @@ module gsp #(
   logic [31:0]           host_wdata;
   logic [LANES*32-1:0]   lane_rdata;
   logic [LANES*2-1:0]    drive_word;
-  logic [LANES*48-1:0]   record_word;
 
   logic                  request;
   logic                  hold_we;
@@ -122,14 +127,14 @@ module gsp #(
 
   // input slice
   gsp_stream_in #(
-    .LANES (LANES)
+    .LANES   (LANES),
+    .ENTRIES (ENTRIES)
   ) u_stream_in (
     .clk           (core_clk),
     .rst_n         (core_rst_n_int),
     .scan_en       (scan_en),
     .rec_in_tvalid (rec_in_tvalid),
     .rec_in_tready (rec_in_tready),
-    .rec_in_tdata  (rec_in_tdata),
     .rec_in_tlast  (rec_in_tlast),
     .rec_in_tuser  (rec_in_tuser),
     .tgt_tvalid    (tgt_tvalid),
@@ -137,7 +142,9 @@ module gsp #(
     .tgt_tdata     (tgt_tdata),
     .advance       (advance),
     .bubble_req    (bubble_req),
-    .head_record   (head_record),
+    .accept        (accept),
+    .write_pointer (write_pointer),
+    .take_pointer  (take_pointer),
     .head_target   (head_target),
     .head_last     (head_last),
     .head_first    (head_first),
@@ -185,15 +192,19 @@ module gsp #(
   // lanes
   for (genvar n = 0; n < LANES; n++) begin : g_lane
     gsp_lane #(
-      .LANE (n)
+      .LANE    (n),
+      .ENTRIES (ENTRIES)
     ) u_lane (
       .clk         (core_clk),
       .rst_n       (core_rst_n_int),
       .scan_en     (scan_en),
       .test_mode   (test_mode),
       .advance     (advance),
+      .accept      (accept),
+      .in_record   (rec_in_tdata[n*48 +: 48]),
+      .write_pointer (write_pointer),
+      .take_pointer  (take_pointer),
       .in_valid    (beat_take),
-      .in_record   (head_record[n*48 +: 48]),
       .in_target   (head_target[n*4 +: 4]),
       .in_column   (column),
       .in_line     (line),
@@ -213,13 +224,18 @@ module gsp #(
       .host_wdata  (host_wdata),
       .host_rdata  (lane_rdata[n*32 +: 32]),
       .code_s3     (drive_word[n*2 +: 2]),
-      .out_record  (record_word[n*48 +: 48])
+      .push_record (advance & valid_s7),
+      .output_pointer (output_pointer),
+      .result_write   (result_write),
+      .result_read    (result_read),
+      .out_record  (rec_out_tdata[n*48 +: 48])
     );
   end
 
   // output slices and advance
   gsp_stream_out #(
-    .LANES (LANES)
+    .LANES   (LANES),
+    .ENTRIES (ENTRIES)
   ) u_stream_out (
     .clk            (core_clk),
     .rst_n          (core_rst_n_int),
@@ -228,18 +244,19 @@ module gsp #(
     .push_drive     (advance & valid_s3),
     .drive_word     (drive_word),
     .push_record    (advance & valid_s7),
-    .record_word    (record_word),
     .record_last    (last_s7),
     .record_first   (first_s7),
     .rec_out_tvalid (rec_out_tvalid),
     .rec_out_tready (rec_out_tready),
-    .rec_out_tdata  (rec_out_tdata),
     .rec_out_tlast  (rec_out_tlast),
     .rec_out_tuser  (rec_out_tuser),
     .drv_valid      (drv_valid),
     .drv_ready      (drv_ready),
     .drv_data       (drv_data),
-    .advance        (advance)
+    .advance        (advance),
+    .output_pointer (output_pointer),
+    .result_write   (result_write),
+    .result_read    (result_read)
   );
 
   // register port, reg_clk side

@@ -1,13 +1,17 @@
 module gsp_lane #(
-  parameter int LANE = 0
+  parameter int LANE = 0,
+  parameter int ENTRIES = 11
 ) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        test_mode,
   input  logic        advance,
-  input  logic        in_valid,
+  input  logic        accept,
   input  logic [47:0] in_record,
+  input  logic [ENTRIES-1:0] write_pointer,
+  input  logic [ENTRIES-1:0] take_pointer,
+  input  logic        in_valid,
   input  logic [3:0]  in_target,
   input  logic [9:0]  in_column,
   input  logic [11:0] in_line,
@@ -27,6 +31,10 @@ module gsp_lane #(
   input  logic [31:0] host_wdata,
   output logic [31:0] host_rdata,
   output logic [1:0]  code_s3,
+  input  logic        push_record,
+  input  logic [ENTRIES-1:0] output_pointer,
+  input  logic        result_write,
+  input  logic        result_read,
   output logic [47:0] out_record
 );
 
@@ -36,14 +44,8 @@ module gsp_lane #(
 
   assign resetting = ~rst_n;
 
-  // a beat holds its entry from edge 1 to edge 8 and a stall stops writes and reads alike,
-  // so at most seven entries are ever in use
-  localparam int ENTRIES = 8;
-
   logic [7:1]         valid;
   logic [7:1]         active;
-  logic [ENTRIES-1:0] write_pointer;
-  logic [ENTRIES-1:0] read_pointer;
   logic               busy;
 
   logic               clk_control;
@@ -56,15 +58,27 @@ module gsp_lane #(
   logic               clk_s7;
   logic               clk_host;
   logic [ENTRIES-1:0] clk_entry;
+  logic [1:0]         clk_result;
+  logic               clk_flags;
 
   logic               start_active;
   logic [5:0]         start_phase;
   logic [8:0]         start_wave_addr;
-  logic [47:0]        start_record;
+  logic [47:0]        arriving;
+  logic [47:0]        queued;
+  logic [47:0]        view;
+  logic [47:0]        head;
 
-  logic [11:0]        reflectance_s1;
-  logic [9:0]         charge_s1;
+  logic [ENTRIES-1:0] entry_s1;
+  logic [21:0]        fields_s1;
   logic [5:0]         phase_s1;
+  logic [3:0]         target_s1;
+  logic [3:0]         target_s2;
+  logic [3:0]         target_s3;
+  logic [3:0]         target_s4;
+  logic [3:0]         target_s5;
+  logic [3:0]         target_s6;
+  logic [3:0]         target_s7;
   logic [11:0]        reflectance_s2;
   logic [9:0]         charge_s2;
   logic [5:0]         phase_s2;
@@ -105,12 +119,19 @@ module gsp_lane #(
   logic               model_read;
   logic               model_half;
 
-  logic [47:0]        selected [ENTRIES];
-  logic [47:0]        entry;
+  logic [47:0]        offered [ENTRIES];
+  logic [21:0]        picked [ENTRIES];
+  logic [47:0]        leaving [ENTRIES];
+
+  logic [1:0]         result_active;
+  logic [32:0]        result [2];
+  logic [32:0]        result_head;
+  logic               head_active;
+  logic               head_opened;
 
   // start unit
   gsp_start u_start (
-    .record       (in_record),
+    .record       (view),
     .target       (in_target),
     .x            ({in_column, 2'(LANE)}),
     .y            (in_line),
@@ -122,11 +143,10 @@ module gsp_lane #(
     .force_open   (force_open),
     .active       (start_active),
     .phase        (start_phase),
-    .wave_addr    (start_wave_addr),
-    .start_record (start_record)
+    .wave_addr    (start_wave_addr)
   );
 
-  // valid and active bits, buffer pointers
+  // valid and active bits
   assign busy = |valid;
 
   gsp_clock_gate u_gate_control (
@@ -138,29 +158,27 @@ module gsp_lane #(
 
   always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
-      valid         <= '0;
-      active        <= '0;
-      write_pointer <= ENTRIES'(1);
-      read_pointer  <= ENTRIES'(1);
-    end else begin
-      if (advance) begin
-        valid  <= {valid[6:1], in_valid};
-        active <= {active[6:1], in_valid & start_active};
-      end
-      if (in_valid) begin
-        write_pointer <= {write_pointer[ENTRIES-2:0], write_pointer[ENTRIES-1]};
-      end
-      if (advance & valid[7]) begin
-        read_pointer <= {read_pointer[ENTRIES-2:0], read_pointer[ENTRIES-1]};
-      end
+      valid  <= '0;
+      active <= '0;
+    end else if (advance) begin
+      valid  <= {valid[6:1], in_valid};
+      active <= {active[6:1], in_valid & start_active};
     end
   end
 
-  // record buffer
+  // record queue
+  // a record is written once, straight from the port, and left in its entry until it leaves
+  // at the output pins. the resting dwell count is applied on the way in.
+  // the port data pass on only with a handshake, because the DMA may drive any value between
+  // beats and the bus fans out to every entry.
+  assign arriving = {48{accept}} & in_record;
+  assign queued = {arriving[47:46], (arriving[45:40] == 6'd63) ? 6'd63 : arriving[45:40] + 6'd1,
+                   arriving[39:0]};
+
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     gsp_clock_gate u_gate (
       .clk       (clk),
-      .enable    (in_valid & write_pointer[i]),
+      .enable    (accept & write_pointer[i]),
       .scan_en   (scan_en),
       .gated_clk (clk_entry[i])
     );
@@ -168,26 +186,34 @@ module gsp_lane #(
     logic [47:0] write_data;
     logic [47:0] data;
 
-    // pass the write data only to the entry under the write pointer. a shared bus
+    // pass the port data only to the entry under the write pointer. a shared bus
     // would toggle the D pins of every entry on every beat.
-    assign write_data = {48{write_pointer[i]}} & start_record;
+    assign write_data = {48{write_pointer[i]}} & queued;
 
     always_ff @(posedge clk_entry[i]) begin
       data <= write_data;
     end
 
-    assign selected[i] = {48{read_pointer[i]}} & data;
+    assign offered[i] = {48{take_pointer[i]}} & data;
+    assign picked[i] = {22{entry_s1[i]}} & data[21:0];
+    assign leaving[i] = {48{output_pointer[i]}} & data;
   end
 
   always_comb begin
-    entry = '0;
+    view = '0;
+    head = '0;
+    fields_s1 = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      entry = entry | selected[i];
+      view = view | offered[i];
+      head = head | leaving[i];
+      fields_s1 = fields_s1 | picked[i];
     end
   end
 
   // stage 1 loads for an active pixel alone. its enable is the open decision, which
   // also enables the waveform read in the same cycle, so it has that path's timing.
+  // it keeps the pixel's queue entry, and stage 2 reads R and Q from there, so that
+  // multiplexer moves only for active pixels.
   gsp_clock_gate u_gate_s1 (
     .clk       (clk),
     .enable    (in_valid & start_active),
@@ -196,9 +222,9 @@ module gsp_lane #(
   );
 
   always_ff @(posedge clk_s1) begin
-    reflectance_s1 <= in_record[11:0];
-    charge_s1      <= in_record[21:12];
+    entry_s1       <= take_pointer;
     phase_s1       <= start_phase;
+    target_s1      <= in_target;
   end
 
   // waveform table
@@ -228,9 +254,10 @@ module gsp_lane #(
   );
 
   always_ff @(posedge clk_s2) begin
-    reflectance_s2 <= reflectance_s1;
-    charge_s2      <= charge_s1;
+    reflectance_s2 <= fields_s1[11:0];
+    charge_s2      <= fields_s1[21:12];
     phase_s2       <= phase_s1;
+    target_s2      <= target_s1;
   end
 
   // waveform unit
@@ -257,6 +284,7 @@ module gsp_lane #(
   always_ff @(posedge clk_s3) begin
     fraction_r_s3 <= reflectance_s2[8:0];
     charge_s3     <= charge_s2;
+    target_s3     <= target_s2;
   end
 
   // model table
@@ -289,6 +317,7 @@ module gsp_lane #(
     code_s4       <= code_raw_s3;
     phase_s4      <= phase_s3;
     running_s4    <= running_s3;
+    target_s4     <= target_s3;
   end
 
   // stages 5 to 7
@@ -316,18 +345,21 @@ module gsp_lane #(
   always_ff @(posedge clk_s5) begin
     phase_s5   <= phase_s4;
     running_s5 <= running_s4;
+    target_s5  <= target_s4;
   end
 
   always_ff @(posedge clk_s6) begin
     charge_s6  <= charge_s5;
     phase_s6   <= phase_s5;
     running_s6 <= running_s5;
+    target_s6  <= target_s5;
   end
 
   always_ff @(posedge clk_s7) begin
     charge_s7  <= charge_s6;
     phase_s7   <= phase_s6;
     running_s7 <= running_s6;
+    target_s7  <= target_s6;
   end
 
   // charge unit
@@ -355,15 +387,60 @@ module gsp_lane #(
     .reflectance   (reflectance_new)
   );
 
-  // merge with the record buffer
+  // result slots
+  // a record in the output slice takes its updated fields from one of two slots, which load
+  // only for an active pixel. the active flags load for every pushed beat.
+  gsp_clock_gate u_gate_flags (
+    .clk       (clk),
+    .enable    (resetting | push_record),
+    .scan_en   (scan_en),
+    .gated_clk (clk_flags)
+  );
+
+  always_ff @(posedge clk_flags or negedge rst_n) begin
+    if (!rst_n) begin
+      result_active <= '0;
+    end else begin
+      result_active[result_write] <= active[7];
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_result
+    gsp_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push_record & active[7] & (result_write == 1'(k))),
+      .scan_en   (scan_en),
+      .gated_clk (clk_result[k])
+    );
+
+    logic [32:0] slot;
+
+    always_ff @(posedge clk_result[k]) begin
+      slot <= {target_s7, running_s7, phase_s7, charge_s7, reflectance_new};
+    end
+
+    assign result[k] = slot;
+  end
+
+  // output record
+  // an update opened in this frame takes its gray level and waveform index from the target.
+  // an update that was already running keeps those of its record.
+  assign head_active = result_active[result_read];
+  assign result_head = result[result_read];
+  assign head_opened = head_active & ~head[39];
+
   always_comb begin
-    out_record = entry;
-    if (active[7]) begin
-      out_record[11:0]  = reflectance_new;
-      out_record[21:12] = charge_s7;
-      out_record[38:33] = phase_s7;
-      out_record[39]    = running_s7;
+    out_record = head;
+    if (head_active) begin
+      out_record[11:0]  = result_head[11:0];
+      out_record[21:12] = result_head[21:12];
+      out_record[38:33] = result_head[27:22];
+      out_record[39]    = result_head[28];
       out_record[45:40] = 6'd0;
+    end
+    if (head_opened) begin
+      out_record[25:22] = result_head[32:29];
+      out_record[32:26] = {result_head[32:29], head[11:9]};
     end
   end
 

@@ -1,5 +1,6 @@
 module gsp_stream_in #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int ENTRIES = 11
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -7,7 +8,6 @@ module gsp_stream_in #(
 
   input  logic                  rec_in_tvalid,
   output logic                  rec_in_tready,
-  input  logic [LANES*48-1:0]   rec_in_tdata,
   input  logic                  rec_in_tlast,
   input  logic                  rec_in_tuser,
   input  logic                  tgt_tvalid,
@@ -16,7 +16,9 @@ module gsp_stream_in #(
 
   input  logic                  advance,
   input  logic                  bubble_req,
-  output logic [LANES*48-1:0]   head_record,
+  output logic                  accept,
+  output logic [ENTRIES-1:0]    write_pointer,
+  output logic [ENTRIES-1:0]    take_pointer,
   output logic [LANES*4-1:0]    head_target,
   output logic                  head_last,
   output logic                  head_first,
@@ -24,12 +26,13 @@ module gsp_stream_in #(
   output logic                  bubble_take
 );
 
-  localparam int BEAT = LANES * 52 + 2;
+  // the records go straight from the port into the lanes' record queues. this slice holds
+  // only what the start unit and the beat control need beside them.
+  localparam int BEAT = LANES * 4 + 2;
 
   logic            space;
   logic            head_valid;
   logic            second_valid;
-  logic            accept;
   logic            head_load;
   logic            second_load;
   logic            head_next;
@@ -41,6 +44,7 @@ module gsp_stream_in #(
   logic [BEAT-1:0] second_in;
   logic            head_clk;
   logic            second_clk;
+  logic            pointer_clk;
 
   // joined handshake
   assign accept = space & rec_in_tvalid & tgt_tvalid;
@@ -66,8 +70,32 @@ module gsp_stream_in #(
     end
   end
 
+  // queue pointers
+  // an accepted beat is written at the write pointer and offered to the start unit at the
+  // take pointer, one entry per beat in the order of acceptance
+  gsp_clock_gate u_pointer_gate (
+    .clk       (clk),
+    .enable    (~rst_n | accept | beat_take),
+    .scan_en   (scan_en),
+    .gated_clk (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= ENTRIES'(1);
+      take_pointer <= ENTRIES'(1);
+    end else begin
+      if (accept) begin
+        write_pointer <= {write_pointer[ENTRIES-2:0], write_pointer[ENTRIES-1]};
+      end
+      if (beat_take) begin
+        take_pointer <= {take_pointer[ENTRIES-2:0], take_pointer[ENTRIES-1]};
+      end
+    end
+  end
+
   // entries, each behind its own gate
-  assign in_beat = {rec_in_tuser, rec_in_tlast, tgt_tdata, rec_in_tdata};
+  assign in_beat = {rec_in_tuser, rec_in_tlast, tgt_tdata};
   assign head_load = (beat_take & second_valid) | (accept & (~head_valid | beat_take));
   assign second_load = accept & head_valid & ~beat_take;
 
@@ -98,8 +126,7 @@ module gsp_stream_in #(
     second_beat <= second_in;
   end
 
-  assign head_record = head_beat[LANES*48-1:0];
-  assign head_target = head_beat[LANES*52-1:LANES*48];
+  assign head_target = head_beat[LANES*4-1:0];
   assign head_last = head_beat[BEAT-2];
   assign head_first = head_beat[BEAT-1];
 

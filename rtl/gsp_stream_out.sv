@@ -1,5 +1,6 @@
 module gsp_stream_out #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int ENTRIES = 11
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -9,20 +10,21 @@ module gsp_stream_out #(
   input  logic                  push_drive,
   input  logic [LANES*2-1:0]    drive_word,
   input  logic                  push_record,
-  input  logic [LANES*48-1:0]   record_word,
   input  logic                  record_last,
   input  logic                  record_first,
 
   output logic                  rec_out_tvalid,
   input  logic                  rec_out_tready,
-  output logic [LANES*48-1:0]   rec_out_tdata,
   output logic                  rec_out_tlast,
   output logic                  rec_out_tuser,
   output logic                  drv_valid,
   input  logic                  drv_ready,
   output logic [LANES*2-1:0]    drv_data,
 
-  output logic                  advance
+  output logic                  advance,
+  output logic [ENTRIES-1:0]    output_pointer,
+  output logic                  result_write,
+  output logic                  result_read
 );
 
   // banks with an asynchronous reset also clock while the reset is low. a reset held
@@ -31,7 +33,6 @@ module gsp_stream_out #(
 
   assign resetting = ~rst_n;
 
-  localparam int RECORD = LANES * 48;
   localparam int DRIVE = LANES * 2;
 
   logic              outputs_on;
@@ -45,9 +46,6 @@ module gsp_stream_out #(
   logic              record_second_load;
   logic              drive_head_load;
   logic              drive_second_load;
-  logic [RECORD-1:0] record_second;
-  logic              record_held;
-  logic [RECORD-1:0] record_second_in;
   logic              record_second_last;
   logic              record_second_first;
   logic [DRIVE-1:0]  drive_second;
@@ -55,6 +53,7 @@ module gsp_stream_out #(
   logic              record_second_clk;
   logic              drive_head_clk;
   logic              drive_second_clk;
+  logic              pointer_clk;
 
   // stall when either slice is full
   assign advance = ~record_second_valid & ~drive_second_valid;
@@ -107,10 +106,6 @@ module gsp_stream_out #(
     .gated_clk (record_second_clk)
   );
 
-  always_ff @(posedge record_head_clk) begin
-    rec_out_tdata <= record_second_valid ? record_second : record_word;
-  end
-
   always_ff @(posedge record_head_clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_out_tlast <= 1'b0;
@@ -121,15 +116,36 @@ module gsp_stream_out #(
     end
   end
 
-  // the second entry sees the record only while the head waits on rec_out_tready, the one
-  // case in which it loads. the port reaches these data pins alone, never an enable.
-  assign record_held = push_record & record_head_valid & ~(outputs_on & rec_out_tready);
-  assign record_second_in = {RECORD{record_held}} & record_word;
-
   always_ff @(posedge record_second_clk) begin
-    record_second <= record_second_in;
     record_second_last <= record_last;
     record_second_first <= record_first;
+  end
+
+  // record queue pointers
+  // the lanes drive rec_out_tdata from the queue entry under the output pointer and from the
+  // result slot under the read select. both move only on a pop, so the data stay still while
+  // rec_out_tready is low.
+  gsp_clock_gate u_pointer_gate (
+    .clk       (clk),
+    .enable    (resetting | push_record | record_pop),
+    .scan_en   (scan_en),
+    .gated_clk (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_pointer <= ENTRIES'(1);
+      result_write <= 1'b0;
+      result_read <= 1'b0;
+    end else begin
+      if (push_record) begin
+        result_write <= ~result_write;
+      end
+      if (record_pop) begin
+        output_pointer <= {output_pointer[ENTRIES-2:0], output_pointer[ENTRIES-1]};
+        result_read <= ~result_read;
+      end
+    end
   end
 
   // drive slice
