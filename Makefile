@@ -61,6 +61,16 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
 .PHONY: equiv
 equiv: $(EQUIV_DIR)/pass
 
+# chip grid feed points
+# The committed file is written again whenever the chip grid table or the final straps change.
+CHIP_SOURCES := signoff/chip_grid_sources.toml
+
+$(CHIP_SOURCES): scripts/chip_grid_sources.py doc/integration.rst $(FINAL_DIR)/gsp.def
+	python3 scripts/chip_grid_sources.py doc/integration.rst $(FINAL_DIR)/gsp.def $@
+
+.PHONY: chip-sources
+chip-sources: $(CHIP_SOURCES)
+
 # sign-off
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 CI_CHECKS := lock,design,bench,coverage,mutants
@@ -73,7 +83,7 @@ signoff-ci:
 	signoff run signoff/gsp.toml --only $(CI_CHECKS) --out build/signoff/ci
 
 # The whole run and the project's own checks both run, and either one failing fails the target.
-signoff: all final
+signoff: all final chip-sources
 	status=0; \
 	signoff run signoff/gsp.toml --out build/signoff/gsp || status=1; \
 	$(MAKE) -k own OWN_STAGE=final || status=1; \
@@ -81,7 +91,7 @@ signoff: all final
 
 # landing
 .PHONY: all ci ci-flow clean
-all: synth $(FLOW_TARGETS) equiv
+all: synth $(FLOW_TARGETS) equiv chip-sources
 
 ci-flow: $(FLOW_CI_TARGETS) equiv
 
