@@ -1,4 +1,5 @@
-include = "signoff/gsp.limits.toml"
+# The drop is fed at the crossings of the chip grid with the straps, as make chip-sources writes them.
+include = ["signoff/gsp.limits.toml", "signoff/chip_grid_sources.toml"]
 design = "design.json"
 
 [files]
