@@ -183,6 +183,9 @@ own-test:
 	@$(OWN_PYTHON) tests/cases/own/topmetal2_pair.py $(BAD_DIR)/tm2_pair.gds
 	$(call own_expect_fail,tm2,$(BAD_DIR)/tm2.log,^FAIL tm2: TopMetal2 lines break TM2.bR in, \
 	    $(OWN_PYTHON) scripts/topmetal2_spacing.py $(BAD_DIR)/tm2_pair.gds $(BAD_DIR)/tm2.txt)
+	$(call own_expect_fail,chip-sources,$(BAD_DIR)/chip_sources.log,^FAIL chip-sources: the chip grid crosses no VDD strap, \
+	    python3 scripts/chip_grid_sources.py tests/cases/own/chip_grid_off_die.rst $(OWN_DEF) \
+	    $(BAD_DIR)/chip_sources.toml)
 	@$(OWN_SIM) tclsh scripts/activity.tcl idle $(BAD_DIR)/power $(CELL_MODELS) $(OWN_NETLIST) \
 	    $(BENCH_FILES) >$(BAD_DIR)/activity.log 2>&1 \
 	    || { cat $(BAD_DIR)/activity.log; echo "FAIL own-test: no idle activity to break"; exit 1; }
