@@ -27,26 +27,32 @@ and 13, once before the change and once after it::
 
 .. table::
 
-   ===========================================  ============  ==============
-   figure                                       fed over the  fed at the chip
-                                                whole straps  grid crossings
-   ===========================================  ============  ==============
-   worst drop, VDD (%)                          0.049667      0.049667
-   worst drop, VDD (mV)                         0.596         0.596
-   worst drop, VSS (%)                          0.036583      0.0385
-   worst drop, VSS (mV)                         0.439         0.462
-   mean drop at cell pins, VDD (mV)             0.086         0.098
-   mean drop at cell pins, VSS (mV)             0.086         0.103
-   largest TopMetal1 segment current, VDD (mA)  0.000         0.24
-   ===========================================  ============  ==============
+   ===========================================  ==============  ==============  ==============
+   figure                                       whole straps    chip grid       chip grid 75
+                                                                crossings       um south
+   ===========================================  ==============  ==============  ==============
+   worst drop, VDD (%)                          0.049667        0.049667        0.052333
+   worst drop, VDD (mV)                         0.596           0.596           0.628
+   worst drop, VSS (%)                          0.036583        0.0385          0.039333
+   worst drop, VSS (mV)                         0.439           0.462           0.472
+   mean drop at cell pins, VDD (mV)             0.086           0.098           0.103
+   mean drop at cell pins, VSS (mV)             0.086           0.103           0.098
+   largest TopMetal1 segment current, VDD (mA)  0.000           0.24            0.29
+   ===========================================  ==============  ==============  ==============
 
 Both rails stay far below the limit of 3%, so the block's grid was left as it
-is and the flow was not run again. The worst drop lies in the Metal1 rails
-between straps, at the same cell in both runs, and the straps themselves add
-little at this pitch. The mean drops and the strap current were read from the
+is and the flow was not run again. The worst drop falls at the same cell in
+every run and hardly moves with the feed points, so it comes almost wholly
+from the rails and vias below the straps, and the straps add little at this
+pitch. The mean drops and the strap current were read from the
 check's ``VDD`` and ``VSS`` voltage and current files, not from its report.
+
+To see how much the offsets matter, the check was run a third time with the
+chip grid moved 75 um south (VDD at 0 um, VSS at 75 um), from copies of the
+table and of the configuration under ``build/`` (``--out
+build/signoff/ir-shift``). VDD then gets 7 points a strap and VSS 8, and the
+worst drop on VDD rises by 0.032 mV.
 
 The feed points are ideal sources on TopMetal1, so the TopVia2 arrays and the
 chip's own TopMetal2 straps are not counted, and the chip's drop down to the
-straps adds to these figures. Only the one grid offset was run. A chip grid
-shifted against the block was not tried.
+straps adds to these figures. Other pitches and widths were not tried.
