@@ -119,42 +119,93 @@ final: $(FINAL_DIR)/gsp.gds $(FINAL_DIR)/gsp.png
 
 # hand-off views
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,gsp.lef gsp_slow.lib gsp_fast.lib gsp_slow.spef \
-    gsp_fast.spef gsp.v gsp.gds gsp_func.sdc gsp_shift.sdc)
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow fast
+HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    gsp_$(mode)_$(corner).lib gsp_$(mode)_$(corner).sdc))
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,gsp.gds gsp.lef gsp.v gsp_slow.spef gsp_fast.spef \
+    $(HANDOFF_TIMING))
 STA := sta
 STA_FLAGS := -no_init -no_splash -exit
 
 $(HANDOFF_DIR)/inputs.sha256: $(FINAL_DIR)/gsp.odb $(FINAL_DIR)/gsp.v $(FINAL_DIR)/gsp.gds $(FUNC_SDC) \
-        $(SHIFT_SDC) flow/settings.tcl flow/handoff.tcl tools/tools.mk FORCE
+        $(SHIFT_SDC) flow/settings.tcl flow/handoff.tcl flow/handoff_sdc.tcl scripts/port_slacks.tcl \
+        tools/tools.mk FORCE
 	$(content_stamp)
 
-# Each corner's timing view is written in a session that has loaded only that corner.
+# $(call handoff_mode,MODE,CORNER,VARIABLES)
+# Each timing view is written in a session that has loaded only its own corner, and the
+# constraints of the same mode and corner in a second one.
+define handoff_mode
+	$(call layout_step,flow/handoff.tcl,$(HANDOFF_DIR)/$(1)_$(2).log, \
+	    MODE=$(1) CORNER=$(2) SDC=constraints/gsp_$(1).sdc INPUT_DB=$(FINAL_DIR)/gsp.odb \
+	    SPEF=$(HANDOFF_DIR)/gsp_$(2).spef OUTPUT_DIR=$(HANDOFF_DIR) $(3))
+	$(call layout_step,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/$(1)_$(2)_sdc.log, \
+	    MODE=$(1) CORNER=$(2) SDC=constraints/gsp_$(1).sdc INPUT_DB=$(FINAL_DIR)/gsp.odb \
+	    SPEF=$(HANDOFF_DIR)/gsp_$(2).spef OUTPUT_SDC=$(HANDOFF_DIR)/gsp_$(1)_$(2).sdc \
+	    OUTPUT_PORTS=$(HANDOFF_DIR)/ports_$(1)_$(2).txt)
+endef
+
 $(HANDOFF_VIEWS) &: $(HANDOFF_DIR)/inputs.sha256
-	$(call layout_step,flow/handoff.tcl,$(HANDOFF_DIR)/slow.log, \
-	    CORNER=slow SDC=$(FUNC_SDC) INPUT_DB=$(FINAL_DIR)/gsp.odb OUTPUT_DIR=$(HANDOFF_DIR) \
-	    OUTPUT_LEF=$(HANDOFF_DIR)/gsp.lef)
-	$(call layout_step,flow/handoff.tcl,$(HANDOFF_DIR)/fast.log, \
-	    CORNER=fast SDC=$(FUNC_SDC) INPUT_DB=$(FINAL_DIR)/gsp.odb OUTPUT_DIR=$(HANDOFF_DIR))
-	cp $(FINAL_DIR)/gsp.v $(FINAL_DIR)/gsp.gds $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
+	rm -rf $(HANDOFF_DIR)/gsp* $(HANDOFF_DIR)/model_* $(HANDOFF_DIR)/ports_* $(HANDOFF_DIR)/*.log \
+	    $(HANDOFF_DIR)/check $(HANDOFF_DIR)/bad
+	$(call handoff_mode,func,slow,EXTRACT=1 OUTPUT_LEF=$(HANDOFF_DIR)/gsp.lef)
+	$(call handoff_mode,func,fast,EXTRACT=1)
+	$(call handoff_mode,shift,slow)
+	$(call handoff_mode,shift,fast)
+	cp $(FINAL_DIR)/gsp.v $(FINAL_DIR)/gsp.gds $(HANDOFF_DIR)/
 
 # view checks
 # The ports are compared with the synthesized netlist, which comes from the RTL and not from
-# the layout that wrote the views.
-HANDOFF_CHECKS := scripts/check_lef.tcl scripts/check_liberty.tcl scripts/netlist_ports.tcl
+# the layout that wrote the views. The constraints are read on the hand-off netlist and SPEF
+# with the PDK's Liberty, as a chip reads them.
+HANDOFF_CHECKS := scripts/check_lef.tcl scripts/check_liberty.tcl scripts/check_sdc.tcl \
+    scripts/port_slacks.tcl scripts/netlist_ports.tcl flow/settings.tcl \
+    tests/cases/own/handoff_unmatched.sdc tests/cases/own/break_inputs.tcl
+HANDOFF_LOGS := $(HANDOFF_DIR)/check_lef.log $(foreach mode,$(HANDOFF_MODES), \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/check_$(mode)_$(corner).log \
+    $(HANDOFF_DIR)/check_sdc_$(mode)_$(corner).log))
+
+# $(call check_sdc,MODE,CORNER,SDC,LOG)
+check_sdc = CORNER=$(2) SDC=$(3) NETLIST=$(HANDOFF_DIR)/gsp.v SPEF=$(HANDOFF_DIR)/gsp_$(2).spef \
+    PORTS=$(HANDOFF_DIR)/ports_$(1)_$(2).txt $(STA) $(STA_FLAGS) scripts/check_sdc.tcl </dev/null >$(4) 2>&1
+
+# Each bad input must fail the constraint check on the rule after the colon: a port that the
+# netlist lacks, the sign-off SDC, which reaches outside the views, and a copy whose stream
+# input budget is looser than sign-off's.
+HANDOFF_BAD := tests/cases/own/handoff_unmatched.sdc:not.found $(FUNC_SDC):reaches.outside \
+    $(HANDOFF_DIR)/bad/budget.sdc:above.the.sign-off
 
 $(HANDOFF_DIR)/checks.txt: $(HANDOFF_VIEWS) $(SYNTH_NETLIST) $(HANDOFF_CHECKS)
-	rm -f $@
+	rm -f $@ $@.new
 	LEF=$(HANDOFF_DIR)/gsp.lef NETLIST=$(SYNTH_NETLIST) $(PNR) $(PNR_FLAGS) scripts/check_lef.tcl \
 	    >$(HANDOFF_DIR)/check_lef.log 2>&1 || { grep -E '^(FAIL|Error)' $(HANDOFF_DIR)/check_lef.log; exit 1; }
-	for corner in slow fast; do \
-	    CORNER=$$corner LIB=$(HANDOFF_DIR)/gsp_$$corner.lib NETLIST=$(SYNTH_NETLIST) \
-	        CHECK_DIR=$(HANDOFF_DIR)/check $(STA) $(STA_FLAGS) scripts/check_liberty.tcl </dev/null \
-	        >$(HANDOFF_DIR)/check_$$corner.log 2>&1 \
-	        || { grep -E '^(FAIL|Error)' $(HANDOFF_DIR)/check_$$corner.log; exit 1; }; \
+	for mode in $(HANDOFF_MODES); do \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        name=$${mode}_$$corner; \
+	        MODE=$$mode CORNER=$$corner LIB=$(HANDOFF_DIR)/gsp_$$name.lib NETLIST=$(SYNTH_NETLIST) \
+	            CHECK_DIR=$(HANDOFF_DIR)/check $(STA) $(STA_FLAGS) scripts/check_liberty.tcl </dev/null \
+	            >$(HANDOFF_DIR)/check_$$name.log 2>&1 \
+	            || { grep -E '^(FAIL|Error)' $(HANDOFF_DIR)/check_$$name.log; exit 1; }; \
+	        $(call check_sdc,$${mode},$${corner},$(HANDOFF_DIR)/gsp_$$name.sdc,$(HANDOFF_DIR)/check_sdc_$$name.log) \
+	            || { grep -E '^(FAIL|Error)' $(HANDOFF_DIR)/check_sdc_$$name.log; exit 1; }; \
+	    done; \
 	done
-	grep -h -E '^check_(lef|liberty) PASS' $(HANDOFF_DIR)/check_lef.log $(HANDOFF_DIR)/check_slow.log \
-	    $(HANDOFF_DIR)/check_fast.log >$@.new
-	test $$(wc -l <$@.new) -eq 3 || { echo "FAIL handoff: a view check left no verdict"; exit 1; }
+	for view in $(HANDOFF_VIEWS); do \
+	    printf 'view %-20s %10d bytes\n' $$(basename $$view) $$(stat -c %s $$view); \
+	done >$@.new
+	grep -h -E '^check_(lef|liberty|sdc) PASS' $(HANDOFF_LOGS) >>$@.new
+	test $$(grep -c '^check_' $@.new) -eq 9 || { echo "FAIL handoff: a view check left no verdict"; exit 1; }
+	tclsh tests/cases/own/break_inputs.tcl budget $(HANDOFF_DIR)/gsp_func_slow.sdc $(HANDOFF_DIR)/bad/budget.sdc
+	for case in $(HANDOFF_BAD); do \
+	    sdc=$${case%%:*}; rule=$${case##*:}; log=$(HANDOFF_DIR)/bad/$$(basename $$sdc .sdc).log; \
+	    if $(call check_sdc,func,slow,$$sdc,$$log); then \
+	        echo "FAIL handoff: check_sdc passed the bad input $$sdc"; exit 1; \
+	    fi; \
+	    grep -q "^FAIL sdc: .*$$rule" $$log \
+	        || { echo "FAIL handoff: check_sdc failed $$sdc, but not on '$$rule'"; exit 1; }; \
+	    echo "check_sdc fails on the bad input $$sdc: $$(grep -m 1 '^FAIL' $$log)" >>$@.new; \
+	done
 	mv $@.new $@
 	cat $@
 

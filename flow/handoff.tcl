@@ -1,7 +1,8 @@
 source flow/settings.tcl
 
+set mode $::env(MODE)
 set corner $::env(CORNER)
-set output $::env(OUTPUT_DIR)/gsp_$corner
+set output $::env(OUTPUT_DIR)/gsp_${mode}_$corner
 
 # one corner per session
 # With both corners loaded, the timing model takes the slow clock-to-output for the fast view
@@ -23,7 +24,7 @@ if {[info exists ::env(OUTPUT_LEF)]} {
 set file [open $::env(SDC)]
 set lines [split [read $file] \n]
 close $file
-set model_sdc $::env(OUTPUT_DIR)/model_$corner.sdc
+set model_sdc $::env(OUTPUT_DIR)/model_${mode}_$corner.sdc
 set file [open $model_sdc w]
 puts $file [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
 close $file
@@ -37,12 +38,16 @@ if {[regexp {\[WARNING [^\n]*} $messages warning]} {
 }
 
 # parasitics
-# The kit's extraction rules hold a single model, so both corners get the same parasitics.
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $output.spef
-read_spef $output.spef
+# The kit's extraction rules hold a single model, so both corners get the same parasitics. The
+# functional session extracts them and the shift session of the same corner reads that file.
+set spef $::env(SPEF)
+if {[info exists ::env(EXTRACT)]} {
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $spef
+}
+read_spef $spef
 
 # timing view
-write_timing_model -library_name gsp_$corner -cell_name gsp $output.lib
+write_timing_model -library_name gsp_${mode}_$corner -cell_name gsp $output.lib
 report_checks -path_delay max -format slack_only -digits 3
 report_checks -path_delay min -format slack_only -digits 3

@@ -2,8 +2,9 @@ source scripts/netlist_ports.tcl
 
 set failures 0
 set ports [netlist_ports $::env(NETLIST)]
+set mode $::env(MODE)
 set corner $::env(CORNER)
-set library gsp_$corner
+set library gsp_${mode}_$corner
 
 read_liberty $::env(LIB)
 if {[llength [get_lib_cells -quiet $library/gsp]] != 1} {
@@ -47,11 +48,11 @@ if {![regexp -line {^ r ([-0-9.]+):([-0-9.]+) f ([-0-9.]+):([-0-9.]+)$} $text ->
     exit 1
 }
 set clock_to_output [expr {max($rise_late, $fall_late)}]
-set record $::env(CHECK_DIR)/clock_to_output_$corner.txt
+set record $::env(CHECK_DIR)/clock_to_output_${mode}_$corner.txt
 file delete $record
 
 if {$corner eq "fast"} {
-    set slow_record $::env(CHECK_DIR)/clock_to_output_slow.txt
+    set slow_record $::env(CHECK_DIR)/clock_to_output_${mode}_slow.txt
     if {![file exists $slow_record]} {
         fail "liberty: $slow_record is missing, so the fast view cannot be compared"
     } else {

@@ -1,6 +1,6 @@
 lassign $argv kind input output
 if {$output eq ""} {
-    puts stderr "usage: tclsh break_inputs.tcl chain|reset|gates|rows|slew|activity INPUT OUTPUT"
+    puts stderr "usage: tclsh break_inputs.tcl chain|reset|gates|rows|slew|budget|activity INPUT OUTPUT"
     exit 2
 }
 
@@ -69,6 +69,15 @@ switch -- $kind {
         append text "\n# clock-path slew limit of the bad-input run\n"
         append text "set_max_transition 0.1 -clock_path \[all_clocks\]\n"
         puts "broken: set_max_transition 0.1 -clock_path added"
+    }
+    budget {
+        # hand-off SDC with the stream input budget cut from 3.5 to 3.0 ns
+        set count [regsub -all {(set_input_delay -clock core_clk -max \[expr \{)3\.5 } $text {\13.0 } text]
+        if {$count == 0} {
+            puts stderr "no stream input delay found"
+            exit 1
+        }
+        puts "broken: $count stream input budgets cut to 3.0 ns"
     }
     activity {
         # every second net left out of the activity
