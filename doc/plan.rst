@@ -376,6 +376,40 @@ queue's write data reaches only the entry under the write pointer, the second
 entry of each slice sees its input only while the slice's head is held, and
 the waveform SRAM's pixel address is 0 in a cycle without a pixel read.
 
+Power
+-----
+
+Power is judged on three bench runs, each over the window that it prints.
+Full load is ``workload``, partial load is ``partial`` (a region over a quarter
+of the streamed pixels for 40,000 beats, the rest resting) and idle is ``idle``
+(clocks running, no beats). Standard-cell power must stay at most 15% of full
+load at idle and at most 40% at partial load. The figures are estimates at the
+typical corner, with the layout's own extraction.
+
+Full and partial load both stream a beat every cycle. With I the idle power, S
+the power that every streamed beat costs whatever its pixels do, and A the
+power that follows the active pixels at full load, full load is I + S + A and
+partial load I + S + A/4. Partial load therefore stays within 40% of full load
+only when I + S is at most A/4. The three runs give A = 4(F - P)/3 and
+S = P - I - A/4 from full load F and partial load P.
+
+.. table::
+
+   ============================  ======  ======  ======  =======  ======  =======
+   layout                        I       S       A       I + S    A/4     partial
+                                 (mW)    (mW)    (mW)    (mW)     (mW)    / full
+   ============================  ======  ======  ======  =======  ======  =======
+   run 11, record buffer         2.68    9.21    17.29   11.89    4.32    55.6%
+   run 15, record queue          2.65    7.32    21.76   9.97     5.44    48.6%
+   ============================  ======  ======  ======  =======  ======  =======
+
+A streamed record cannot pass the block for less than one write of its 192
+bits into the queue, the output multiplexer and the port drivers. In run 15
+these draw 2.87, 1.61 and 0.55 mW at partial load, 5.03 mW together, which
+alone is more than A/4 less the idle power. The record data of the bench
+change in about half their bits from beat to beat, so the limit is out of
+reach for such data whatever the rest of the block draws.
+
 Scan
 ----
 
