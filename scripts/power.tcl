@@ -101,6 +101,62 @@ foreach group {Sequential Combinational Clock Macro Pad Total} {
 set cells_mw [expr {1000.0 * ($watts(Total) - $watts(Macro) - $watts(Pad))}]
 set macro_mw [expr {1000.0 * $watts(Macro)}]
 
+# clock network
+# Buffers ahead of every clock gate run on every cycle. A gate's own internal power is counted
+# with the gates, and the switching of its output net with the gated tree that it drives.
+set repeater_masters {sg13g2_buf_* sg13g2_inv_*}
+set gate_masters {sg13g2_slgcp_* sg13g2_lgcp_*}
+
+proc matches {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set scene [sta::cmd_scene]
+set parts {always_on gates gated}
+foreach part $parts {
+    set part_mw($part) 0.0
+    set part_cells($part) 0
+}
+foreach clock [all_clocks] {
+    set queue [list [get_nets -of_objects [get_property $clock sources]] always_on]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net part]
+        foreach pin [get_pins -quiet -of_objects $net] {
+            if {[get_property $pin direction] ne "input" || [get_property $pin is_register_clock]} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            set master [get_property $cell ref_name]
+            lassign [sta::instance_power $cell $scene] internal switching leakage
+            if {[matches $master $repeater_masters]} {
+                set next $part
+                set part_mw($part) [expr {$part_mw($part) + 1000.0 * ($internal + $switching + $leakage)}]
+                incr part_cells($part)
+            } elseif {[matches $master $gate_masters]} {
+                set next gated
+                set part_mw(gates) [expr {$part_mw(gates) + 1000.0 * ($internal + $leakage)}]
+                set part_mw(gated) [expr {$part_mw(gated) + 1000.0 * $switching}]
+                incr part_cells(gates)
+            } else {
+                fail "power: the clock network reaches [get_full_name $pin], which is no buffer, gate or register"
+            }
+            foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+                lappend queue [get_nets -of_objects $out] $next
+            }
+        }
+    }
+}
+set clock_mw [expr {$part_mw(always_on) + $part_mw(gates) + $part_mw(gated)}]
+if {abs($clock_mw - 1000.0 * $watts(Clock)) > 0.001 + 0.001 * $clock_mw} {
+    fail [format "power: the clock network's parts add up to %.4f mW, report_power's Clock row is %.4f mW" \
+        $clock_mw [expr {1000.0 * $watts(Clock)}]]
+}
+
 set estimate [expr {$spef ne "" ? "" : ", an estimate"}]
 set output [open $::env(OUTPUT) w]
 foreach channel [list stdout $output] {
@@ -108,7 +164,13 @@ foreach channel [list stdout $output] {
         $run $from_ns $to_ns $window_ns $nets [expr {100.0 * $unknown_time / $duration / $nets}]]
     puts $channel [format "power test=%s: standard cells %.3f mW, macros %.3f mW beside them (%s corner, %s%s)" \
         $run $cells_mw $macro_mw $corner $parasitics $estimate]
+    puts $channel [format "clock test=%s: always-on tree %.3f mW (%d buffers), clock gates %.3f mW (%d), gated trees %.3f mW (%d buffers)" \
+        $run $part_mw(always_on) $part_cells(always_on) $part_mw(gates) $part_cells(gates) \
+        $part_mw(gated) $part_cells(gated)]
     puts $channel "cells_mw $cells_mw"
+    foreach part $parts {
+        puts $channel "clock_${part}_mw $part_mw($part)"
+    }
     puts $channel "macro_mw $macro_mw"
     puts $channel "estimate [expr {$estimate ne ""}]"
 }

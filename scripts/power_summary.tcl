@@ -23,9 +23,14 @@ foreach run [list $full {*}[dict keys $limits]] {
         }
         dict set figures $run $key $value
     }
-    regexp -line {^(run .*)$} $text -> source
-    regexp -line {^(power .*)$} $text -> line
-    dict set figures $run lines [list $source $line]
+    set lines {}
+    foreach key {run power clock} {
+        if {![regexp -line "^($key test=.*)$" $text -> line]} {
+            fail "no $key line in $path"
+        }
+        lappend lines $line
+    }
+    dict set figures $run lines $lines
 }
 
 set full_mw [dict get $figures $full cells_mw]
