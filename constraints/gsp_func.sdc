@@ -6,6 +6,9 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+# The SRAM clock pins are characterized up to 0.38 ns of slew at the fast corner, the narrowest
+# range of any pin on the clock trees.
+set_max_transition -clock_path 0.38 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

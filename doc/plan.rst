@@ -645,6 +645,41 @@ the routed wires and for hold into the kit's SRAMs, which is known to need
 that margin at sign-off. The stage writes the latency of both clocks and the
 lead of every SRAM to ``build/gsp/cts/clock.txt``.
 
+Clock-path slew
+^^^^^^^^^^^^^^^
+
+Both modes limit the slew on every clock-path pin to 0.38 ns
+(``set_max_transition -clock_path`` on both clocks). The limit is the
+narrowest characterized range among the pins on the trees.
+
+.. table::
+
+   ===========================================  =============  =============  =============
+   pins on the clock trees                      slow (ns)      typical (ns)   fast (ns)
+   ===========================================  =============  =============  =============
+   sg13g2_buf_2 to sg13g2_buf_8 input,          0.0186 to      0.0186 to      0.0186 to
+   sg13g2_slgcp_1 CLK, sg13g2_sdfrbpq_1 and     2.507          2.507          2.507
+   sg13g2_sdfrbpq_2 CLK (table slew index)
+   SRAM A_CLK, both macros (max_transition,     0.595          0.476          0.38
+   also the top of the slew index)
+   ===========================================  =============  =============  =============
+
+The standard cells' delay, setup, hold and pulse-width tables cover the same
+range at every corner and never bind. The SRAM clock pins are characterized
+only up to their max_transition, which falls with the corner. One limit in the
+constraints is checked at every corner, so it takes the smallest of the three.
+Slews are largest at the slow corner, where the SRAM pins allow 0.595 ns, and
+the tree is built to meet 0.38 ns there. The sign-off's bound of 150 ps at
+typical on register clock pins is tighter at the leaves, and the tree meets
+both.
+
+The project's clock-slew check (``make own-clock-slew``, part of ``make own``)
+reads the slew at every pin of both trees on the final layout with its
+extracted parasitics: the port's loads, the inputs and outputs of every
+buffer and clock gate, and every register and SRAM clock pin. It does so at
+the slow, typical and fast corners in both modes and fails when any pin is
+over the limit, or when the constraints set no limit.
+
 Routing
 -------
 

@@ -22,13 +22,8 @@ foreach line [split [read $file] \n] {
     }
 }
 close $file
-set output [open $::env(OUTPUT) w]
 if {[llength $limits] == 0} {
-    set text "clock-slew $mode: does not apply, $sdc sets no set_max_transition -clock_path"
-    puts $output $text
-    puts $text
-    close $output
-    exit 0
+    fail "clock-slew: $sdc sets no set_max_transition -clock_path"
 }
 set limit [tcl::mathfunc::min {*}$limits]
 
@@ -50,7 +45,9 @@ if {[read_parasitics clock-slew $corner] eq ""} {
 # buffer, gate or mux on the way with its inputs on the clock path and its outputs, and the
 # register and macro clock pins.
 set pins {}
+set counts {}
 foreach clock [all_clocks] {
+    set first [llength $pins]
     set nets [get_nets -of_objects [get_property $clock sources]]
     set seen [dict create]
     while {[llength $nets] > 0} {
@@ -70,6 +67,11 @@ foreach clock [all_clocks] {
             }
         }
     }
+    set count [expr {[llength $pins] - $first}]
+    if {$count == 0} {
+        fail "clock-slew: [get_name $clock] reaches no pin"
+    }
+    lappend counts "$count of [get_name $clock]"
 }
 
 set over 0
@@ -91,8 +93,9 @@ foreach pin $pins {
 if {$over > 0} {
     lappend problems [format "%s at %s: %d of %d clock pins over %.3f ns" $mode $corner $over [llength $pins] $limit]
 }
-set text [format "clock-slew %s at %s: %d clock network pins, worst %.3f ns at %s, limit %.3f ns" \
-    $mode $corner [llength $pins] $worst $worst_pin $limit]
+set text [format "clock-slew %s at %s: %d clock network pins (%s), worst %.3f ns at %s, limit %.3f ns" \
+    $mode $corner [llength $pins] [join $counts {, }] $worst $worst_pin $limit]
+set output [open $::env(OUTPUT) w]
 puts $output $text
 puts $text
 foreach problem $problems {

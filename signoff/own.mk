@@ -146,7 +146,8 @@ own-flat-timing:
 
 # bad inputs
 # Each check must fail on its broken input, with a FAIL line of the rule that the break concerns.
-# The clock checks take the placed DEF, which never has a tree.
+# The clock tree check takes the placed DEF, which never has a tree, and the slew check a copy of
+# the final layout with weakened tree buffers.
 # $(call own_expect_fail,CHECK,LOG,PATTERN,COMMAND)
 define own_expect_fail
 	@if $(4) >$(2) 2>&1; then echo "FAIL own-test: $(1) passed a broken input, see $(2)"; exit 1; fi
@@ -176,9 +177,9 @@ own-test:
 	$(call own_expect_fail,clocks,$(BAD_DIR)/clocks.log,^FAIL clocks: core_clk: no tree, \
 	    CORNER=slow DEF=$(PLACE_DIR)/gsp.def SDC=$(FUNC_SDC) SPEF= OUTPUT=$(BAD_DIR)/clocks.txt \
 	    ARRIVALS=$(BAD_DIR)/clock_arrivals.txt $(OWN_PNR) scripts/clock_tree.tcl)
-	@$(BREAK) slew $(FUNC_SDC) $(BAD_DIR)/slew.sdc
-	$(call own_expect_fail,clock-slew,$(BAD_DIR)/clock_slew.log,^FAIL clock-slew: .* over 0.100 ns, \
-	    MODE=func CORNER=slow SDC=$(BAD_DIR)/slew.sdc DEF=$(PLACE_DIR)/gsp.def SPEF= \
+	@$(BREAK) weak $(FINAL_DIR)/gsp.def $(BAD_DIR)/weak.def
+	$(call own_expect_fail,clock-slew,$(BAD_DIR)/clock_slew.log,^FAIL clock-slew: .* over 0.380 ns, \
+	    MODE=func CORNER=slow SDC=$(FUNC_SDC) DEF=$(BAD_DIR)/weak.def SPEF=$(FINAL_DIR)/gsp.spef \
 	    OUTPUT=$(BAD_DIR)/clock_slew.txt $(OWN_PNR) scripts/clock_slew.tcl)
 	@$(OWN_PYTHON) tests/cases/own/topmetal2_pair.py $(BAD_DIR)/tm2_pair.gds
 	$(call own_expect_fail,tm2,$(BAD_DIR)/tm2.log,^FAIL tm2: TopMetal2 lines break TM2.bR in, \

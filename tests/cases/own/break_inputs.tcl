@@ -1,6 +1,6 @@
 lassign $argv kind input output
 if {$output eq ""} {
-    puts stderr "usage: tclsh break_inputs.tcl chain|reset|gates|rows|slew|activity INPUT OUTPUT"
+    puts stderr "usage: tclsh break_inputs.tcl chain|reset|gates|rows|weak|activity INPUT OUTPUT"
     exit 2
 }
 
@@ -65,10 +65,14 @@ switch -- $kind {
         }
         puts "broken: $count rows removed"
     }
-    slew {
-        append text "\n# clock-path slew limit of the bad-input run\n"
-        append text "set_max_transition 0.1 -clock_path \[all_clocks\]\n"
-        puts "broken: set_max_transition 0.1 -clock_path added"
+    weak {
+        # clock tree buffers of drive 4 and 8 swapped for drive 1
+        set count [regsub -all -line {^(\s*- clkbuf\S*) sg13g2_buf_[48] } $text {\1 sg13g2_buf_1 } text]
+        if {$count == 0} {
+            puts stderr "no clock tree buffer of drive 4 or 8 found"
+            exit 1
+        }
+        puts "broken: $count clock tree buffers weakened to sg13g2_buf_1"
     }
     activity {
         # every second net left out of the activity
