@@ -606,15 +606,25 @@ Clock tree
 ----------
 
 Each clock gets its own tree from its port, built after placement from
-sg13g2_buf_2 to sg13g2_buf_16 with an sg13g2_buf_16 at the root. The kit's
-Liberty limits every net to 8 loads, clock nets included, so a leaf cluster
-holds at most 8 sinks. Clusters are also held to 60 um across. Without that
-bound the tree used 979 buffers instead of 2,283 but came out about 0.4 ns later,
-and the later core tree cost 0.4 ns on the scan enable paths into the register
-port, whose input delay counts from the core clock's mean arrival. No buffer
-distance is set for the root, because the tree builder buffers long clock
-wires as it builds the tree. The branches behind the clock gates are balanced
-against the free branches, so gated and free flops share one latency window.
+sg13g2_buf_2, sg13g2_buf_4 and sg13g2_buf_8, with an sg13g2_buf_8 at the root.
+The kit's Liberty limits every net to 8 loads, clock nets included, so a leaf
+cluster holds at most 8 sinks. Clusters are also held to 90 um across. A tree
+without that bound came out about 0.4 ns later, and a later core tree costs
+the scan enable paths into the register port as much, because their input
+delay counts from the core clock's mean arrival. No buffer distance is set for
+the root, because the tree builder buffers long clock wires as it builds the
+tree. The branches behind the clock gates are balanced against the free
+branches, so gated and free flops share one latency window.
+
+The buffers between the root and the clock gates, and those that reach the
+free-running flops and the SRAMs, switch on every cycle whatever the load. At
+the typical corner an sg13g2_buf_16 draws about 17 uW of internal power at 115
+MHz even with a light load, against 8.4 uW for an sg13g2_buf_8 and 2.2 uW for
+an sg13g2_buf_2, so the tree has no sg13g2_buf_16. The tree builder balances a
+short gated branch with a string of buffers that drives its clock gate alone.
+The flow moves each such string behind its gate and places it at the gate, so
+the padding switches only while the gate is open, and the delay to the gated
+flops stays the sum of the string's and the gate's.
 
 The tree balances each SRAM against the flops with a string of buffers that
 drives that SRAM alone. The flow takes this string out and hangs the SRAM's
@@ -668,10 +678,10 @@ The standard cells' delay, setup, hold and pulse-width tables cover the same
 range at every corner and never bind. The SRAM clock pins are characterized
 only up to their max_transition, which falls with the corner. One limit in the
 constraints is checked at every corner, so it takes the smallest of the three.
-Slews are largest at the slow corner, where the SRAM pins allow 0.595 ns, and
-the tree is built to meet 0.38 ns there. The sign-off's bound of 150 ps at
-typical on register clock pins is tighter at the leaves, and the tree meets
-both.
+Slews are largest at the slow corner, where the SRAM pins allow 0.595 ns. The
+tree builder takes its slew aim from this limit and meets 0.38 ns there. The
+sign-off's bound of 150 ps at typical on register clock pins is tighter at the
+leaves, and the tree meets both.
 
 The project's clock-slew check (``make own-clock-slew``, part of ``make own``)
 reads the slew at every pin of both trees on the final layout with its

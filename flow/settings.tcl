@@ -88,11 +88,12 @@ set dont_use_cells {
 }
 
 # clock tree
-# Sink clusters are held to 60 um across. Wider clusters saved a third of the buffers but made the
-# tree later, which cost setup on scan_en into the register port.
-set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_root_buffer sg13g2_buf_16
-set clock_cluster_diameter 60.0
+# Without sg13g2_buf_16 the buffers ahead of the clock gates, which switch on every cycle, draw
+# about a quarter less. Sink clusters are held to 90 um across, because wider ones made the tree
+# later, which costs setup on scan_en into the register port.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer sg13g2_buf_8
+set clock_cluster_diameter 90.0
 
 # timing repair
 # Hold is repaired to 0.1 ns, because hold into the kit's SRAMs has needed that much at sign-off.
