@@ -24,14 +24,15 @@ standard cells without filler, in um2.
    11   rtl-freeze        routed, extracted, GDS      +0.442   0      +0.078   0         0      533,813
    12   clean-signoff     make signoff, clean clone   +0.647   0      +0.090   0         0      533,813
    13   recorded-signoff  whole sign-off, PASS        +0.647   0      +0.090   0         0      533,813
+   14   clock-power       routed, timing sign-off     +0.631   0      +0.102   0         0      523,626
    ===  ================  ==========================  =======  =====  =======  ========  =====  =======
 
 Runs 1 to 5, 8, 10 and 11 give the flow's own timing, on placement estimates before
-routing and on its own extraction after it. Runs 6, 7, 9, 12 and 13 give the
-sign-off's timing. The overflow of run 7 counts the gcell edges that its global route left
+routing and on its own extraction after it. Runs 6, 7, 9, 12, 13 and 14 give the
+sign-off's timing, run 14 from its slack, electrical, clocks and sdc checks alone. The overflow of run 7 counts the gcell edges that its global route left
 over their adjusted capacity. The RTL changed while these runs were made, so
 runs 1 to 6 are built from a synthesized netlist of 20,454 cells, run 7 from
-one of 20,399 cells and runs 8 to 13 from one of 21,890 cells.
+one of 20,399 cells and runs 8 to 14 from one of 21,890 cells.
 ``signoff.csv`` holds the main figures of run 13, written by the sign-off
 command's ``--record``.
 

@@ -97,7 +97,8 @@ Not checked, or checked only in part:
 - Flat timing across a hierarchy does not apply, since the block is one level.
 - Both SPEF views come from the PDK's single extraction model, so the corners differ only in
   their Liberty, and the timing views leave out the exceptions between the two clocks.
-- The clock-path slew script does not apply, since the constraints set no clock-path slew limit.
+- The clock-path slew limit of 0.38 ns was first checked on the layout of run 14
+  ([runs/clock-power.rst](runs/clock-power.rst)), not on the signed-off layout of run 11.
 
 ## Building
 
