@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work, and the
 cases below were worked through it. A second reading of the plan added the
-cases D1 to D5, and the power work added D6. Each row gives the failing case,
+cases D1 to D5, and the power work added D6. The record queue, which replaced
+the record buffer and both record slices after RTL freeze, was reviewed in
+the same way against the requirements, the specification and the change, and
+added Q1 to Q7. Each row gives the failing case,
 its severity, the fix now in the specification, and the testbench run or
 layout run that covers it. The testbench runs are named by their ``+test``
 value.
@@ -20,9 +23,9 @@ value.
    R2    A region moved in two writes is split by a      serious   Settings are staged and taken only at a frame       ``settings``
          frame that starts between them                            start with commit set, which then clears
    R3    With the record carried as a shift through      serious   A gated record buffer per lane, and stage banks     power runs ``idle``, ``partial``
-         eight stages, partial load is 50 to 65% of                gated by the active flag. Still open: the placed    and ``workload`` on the placed
-         full load against the limit of 40%                        netlist gives 52.6% (run 10), since a resting beat   netlist (``make own-power``)
-                                                                   still passes three 192-bit register stages
+         eight stages, partial load is 50 to 65% of                gated by the active flag, which gave 55.6% on the   and ``workload`` on the final
+         full load against the limit of 40%                        final layout (run 11). Then the record queue (Q1).  layout (``make own-power``)
+                                                                   Still open
    R4    A host table read riding a bubble loses its     serious   The read is captured at a fixed edge after issue,   ``tables``
          word to the pixel behind it                               and the register file copies it one edge later
    R5    A register-port reset lets a late acknowledge   serious   The core drops an unissued access when its          ``reg_reset``
@@ -57,7 +60,37 @@ value.
    D5    The lifetime of arm and force was open, and a   serious   Arm and force act in exactly the frame that takes   ``settings``
          pixel could reopen without end                            a commit, and are 0 in later frames until the
                                                                    next commit
-   D6    A ten-entry record buffer clocks and holds      minor     Eight entries. At most seven beats lie between      every run, and a six-entry trial
-         three entries that no beat can use                        edge 1 and edge 8 under one advance, so one         that fails ten runs (run 10)
-                                                                   entry is spare
+   D6    A ten-entry record buffer clocks and holds      minor     Eight entries, until the record queue replaced      every run, and a six-entry trial
+         three entries that no beat can use                        the buffer. The queue has eleven (Q7)               that fails ten runs (run 10)
+   Q1    With the record queue partial load is still     serious   None in the RTL. The power section of the           ``own-power`` on the final layout
+         48.4% of full load, and full load rose by 0.9             specification derives the floor: the queue write,   of run 16, listed as open
+         mW, so part of the gain comes from the                    the output multiplexer and the port drivers draw
+         denominator. The take and output                          5.0 mW at partial load, more than A/4 less idle
+         multiplexers and the 192 output pins switch
+         on every beat
+   Q2    The architecture changed after RTL freeze,      serious   This review. The whole sign-off, the project's      run 16 (``make signoff``)
+         while the README, review table, pending list              own checks, the floorplan check and equivalence
+         and integration notes still described the                 ran again on the new layout, and the documents
+         record buffer and the last sign-off predates              give its figures
+         the change
+   Q3    The queue entries' clock gates take their       minor     The clock gating section names the exception.       sign-off ``slack`` and port budgets,
+         enable from the ``tvalid`` ports, which the               The path is timed from the 3.5 ns input budget      run 16
+         specification did not allow for
+   Q4    Hold from ``rec_in_tdata`` into the queue       minor     None. The hold uncertainty of 50 ps is in the       sign-off ``slack`` at the fast
+         entries is 0.093 ns at the fast corner in                 constraints, and sign-off judges hold at both       corner, run 16
+         the flow's own timing                                     corners
+   Q5    The specification's list of what a resting      minor     Corrected in the record queue section               the power breakdown of run 16
+         beat clocks left out the result flags, the
+         frame flags, the output pointer, and the
+         multiplexers and pins that switch
+   Q6    The hand-off notes' allowance for output        minor     The hand-off check compares every port slack of     ``make handoff``
+         paths was measured on register-driven                     the stand-alone constraints with sign-off's on
+         outputs, and ``rec_out_tdata`` now leaves                 each build
+         through logic
+   Q7    Worked and held: the queue bound (at most       none      Eleven entries. A beat is accepted only while at    ``backpressure``, ``tables``,
+         eleven entries in use, none accepted above                most ten are in use, and a probe of the             ``core_reset``, ``reg_reset``,
+         ten), stalls on either output alone, both                 occupancy peaked at eleven. With ten entries the    ``both_resets``, ``offset``,
+         and alternating, resets in every phase,                   ``backpressure``, ``tables``, ``core_reset`` and    ``settings`` and the in-flight
+         bubbles, frame flags, the fields of opened,               ``reg_reset`` runs fail                             bound of the bench's monitor
+         running and resting pixels, port timing
    ====  ==============================================  ========  ==================================================  ==================================

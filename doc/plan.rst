@@ -241,8 +241,11 @@ of W from it, so the target travels with the active pixel's stages. A flag a
 slot marks whether the record in the output position is active, and a write
 and a read select choose the slot in the order of the records. Only the fields
 that the units need travel in stage registers, and the stage banks from edge
-1 on load only for an active pixel. An idle or resting beat therefore clocks
-only one queue entry, the target slice, the pointers and the valid bits.
+1 on load only for an active pixel. A resting beat therefore clocks one queue
+entry a lane, the target slice, the pointers, the valid bits, the result
+flags and the output frame flags. Beside them the take and output
+multiplexers of every lane and the 192 record output pins switch on every
+beat.
 
 Backpressure
 ^^^^^^^^^^^^
@@ -365,11 +368,15 @@ advance and the previous stage's valid bit, and for the banks after the
 waveform address also the previous stage's active flag. A bank that takes a
 host read adds the host token. Enables are computed one stage ahead from flops,
 because the drive class and the region compare settle late in the cycle and
-fan out widely. The stage 1 bank is the exception. Its enable is the open
-decision itself, which also enables the waveform read in the same cycle and
-drives one gate a lane, so it adds no late path. Configuration registers are
-gated by registered write strobes, and each record queue entry by the
-handshake and its write pointer bit. Only the synchronizers and a few control flops run free.
+fan out widely. Two kinds of bank are exceptions. The stage 1 bank's enable
+is the open decision itself, which also enables the waveform read in the same
+cycle and drives one gate a lane, so it adds no late path. The record queue
+entries' enables are the handshake itself, ``rec_in_tvalid`` and ``tgt_tvalid``
+with the registered space flag and the entry's write pointer bit, because the
+entry must load at the edge that accepts the beat. That path starts at the
+3.5 ns input budget and reaches 44 gates. Configuration registers are gated by
+registered write strobes. Only the synchronizers and a few control flops run
+free.
 
 Wide data is held still at the inputs of banks that cannot load. The record
 queue's write data reaches only the entry under the write pointer, the second
