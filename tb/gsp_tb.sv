@@ -272,6 +272,17 @@ module gsp_tb;
   int last_stall_cycle = 0;
   int last_table_cycle = 0;
 
+  // register writes aimed at a frame start
+  bit collision_on = 1'b0;
+  int collision_kind = 0;
+  logic [15:0] collision_addr = '0;
+  logic [31:0] collision_data = '0;
+  int collision_write_cycle = -1;
+  int collision_frame_cycle = -1;
+  int frame_release_cycle = 0;
+  int collision_points [4] = '{default: 0};
+  int same_edge_hits [4] = '{default: 0};
+
   // resets seen by the bench
   bit core_reset_seen = 1'b0;
   bit reg_reset_seen = 1'b0;
@@ -391,6 +402,14 @@ module gsp_tb;
       frames_started++;
       tuser_accept_cycle = cycle;
       tuser_seq = accepted_seq;
+      if (collision_on) begin
+        if (cycle != collision_frame_cycle)
+          fail($sformatf("bench: frame start accepted at cycle %0d, planned for %0d", cycle,
+                         collision_frame_cycle));
+        collision_points[collision_kind]++;
+        if (cycle == collision_write_cycle)
+          same_edge_hits[collision_kind]++;
+      end
     end else if (last_tlast) begin
       e.column = '0;
       e.line = last_line + 12'd1;
@@ -614,6 +633,11 @@ module gsp_tb;
         check_drive();
     end
 
+    // the write of a collision point reaches the model after a frame start accepted at this
+    // edge, so one that enters the start unit at the write's own edge acts first
+    if (collision_on && cycle == collision_write_cycle)
+      ctrl = register_write(ctrl, collision_addr, collision_data);
+
     // frame-start fence
     if (tuser_pending && tuser_accept_cycle >= 0 && cycle >= tuser_accept_cycle + 3 &&
         last_stall_cycle < tuser_accept_cycle - 2 && last_table_cycle < tuser_accept_cycle - 3)
@@ -631,7 +655,8 @@ module gsp_tb;
       end
 
     // source
-    if (!source_loaded && beat_q.size() > 0 && !(beat_q[0].user && settings_busy) &&
+    if (!source_loaded && beat_q.size() > 0 &&
+        !(beat_q[0].user && ((settings_busy && !collision_on) || cycle < frame_release_cycle)) &&
         !(source_gap_pct > 0 && random_below(100) < source_gap_pct)) begin
       int offset;
       source_beat = beat_q.pop_front();
@@ -968,7 +993,7 @@ module gsp_tb;
           fail($sformatf("table read of %h returned %h, expected %h", addr, rdata, expected));
       end
     end else if (write) begin
-      if (!stale)
+      if (!stale && !collision_on)
         ctrl = register_write(ctrl, addr, data);
       if (settings_access)
         settings_busy = 1'b0;
@@ -1997,6 +2022,188 @@ module gsp_tb;
     end
   endtask
 
+  // frame start against a register write at one edge
+  localparam int COLLISION_STAGING = 0;
+  localparam int COLLISION_COMMIT_SET = 1;
+  localparam int COLLISION_COMMIT_CLEAR = 2;
+  localparam int COLLISION_COMMIT_AGAIN = 3;
+
+  // A register write takes effect four core edges after the first edge that samples the
+  // register side's request, which rises at the reg_clk edge after reg_req. The figure is the
+  // design's own, and make own-collision checks it against the write strobes.
+  localparam int WRITE_EDGES = 4;
+
+  function automatic bit clear_of_core_edges(realtime t);
+    realtime offset = t - (core_period - core_high);
+    offset = offset - $floor(offset / core_period) * core_period;
+    return offset > 0.5 && offset < core_period - 0.5;
+  endfunction
+
+  function automatic int first_core_edge_after(realtime t);
+    return int'($floor((t - (core_period - core_high)) / core_period)) + 2;
+  endfunction
+
+  // two lines of two beats, whose pixels open only on the table words loaded for them
+  function automatic logic [3:0] collision_target();
+    return {2'(random32()), 2'b10};
+  endfunction
+
+  task automatic push_collision_frame();
+    stream_beat_t beat;
+    record_t rec;
+    for (int line = 0; line < 2; line++)
+      for (int column = 0; column < 2; column++) begin
+        beat.user = line == 0 && column == 0;
+        beat.last = column == 1;
+        for (int lane = 0; lane < LANES; lane++) begin
+          rec = random_record(0);
+          rec.r[11:9] = 3'd5;
+          rec.q = {3'b000, 7'(random32())};
+          if (random_below(3) == 0)
+            rec.g = collision_target();
+          beat.rec[48 * lane +: 48] = rec;
+          beat.tgt[4 * lane +: 4] = collision_target();
+        end
+        beat_q.push_back(beat);
+      end
+  endtask
+
+  task automatic load_collision_words();
+    logic [8:0] word;
+    for (int high = 0; high < 4; high++) begin
+      word = {2'(high), 2'b10, 3'd5, 2'd0};
+      host_write(wave_reg(random_below(4), word), wave_image[word]);
+    end
+    for (int code = 0; code < 4; code++) begin
+      word = {1'b0, 2'(code), 3'd5, 3'd4};
+      host_write(model_reg(random_below(4), word, 0), model_image[word][31:0]);
+      host_write(model_reg(random_below(4), word, 1), model_image[word][63:32]);
+    end
+  endtask
+
+  // The frame's first beat is held until the write's edge is known and then released so that
+  // it enters the start unit offset edges after that edge.
+  task automatic collision_point(int kind, logic [15:0] addr, logic [31:0] data, int offset);
+    realtime take_time;
+    int write_edge;
+
+    // both sides idle, and the register side's take clear of core edges
+    repeat (2)
+      @(posedge reg_clk);
+    do
+      @(posedge reg_clk);
+    while (!clear_of_core_edges($realtime + 2 * REG_PERIOD));
+
+    frame_release_cycle = 1 << 30;
+    push_collision_frame();
+    collision_kind = kind;
+    collision_addr = addr;
+    collision_data = data;
+    collision_on = 1'b1;
+    fork
+      host_write(addr, data);
+      begin
+        @(posedge reg_req);
+        take_time = $realtime - 1.0 + REG_PERIOD;
+        if (!clear_of_core_edges(take_time))
+          fail("bench: register request taken close to a core edge");
+        write_edge = first_core_edge_after(take_time) + WRITE_EDGES;
+        collision_write_cycle = write_edge - 1;
+        collision_frame_cycle = write_edge + offset - 1;
+        frame_release_cycle = write_edge + offset - 2;
+        if (frame_release_cycle <= cycle)
+          fail($sformatf("bench: offset %0d needs the frame before the request", offset));
+      end
+    join
+    wait_stream_done(200);
+    wait_drained(200);
+    collision_on = 1'b0;
+    collision_write_cycle = -1;
+    frame_release_cycle = 0;
+
+    // commit after the meeting, where it depends on the order
+    if (kind == COLLISION_COMMIT_SET || kind == COLLISION_COMMIT_AGAIN)
+      host_read(ADDR_COMMIT);
+  endtask
+
+  function automatic logic [31:0] staging_value(int register);
+    logic [11:0] first;
+    logic [11:0] last;
+    settings_t staged = ctrl.staged;
+    case (register)
+      0: return {30'd0, ~staged.forced, 1'b1};
+      1: begin
+        do begin
+          first = 12'(random_below(4));
+          last = 12'(4 + random_below(4));
+        end while (first == staged.x_first && last == staged.x_last);
+        return {4'd0, last, 4'd0, first};
+      end
+      2: begin
+        do begin
+          first = 12'(random_below(2));
+          last = first + 12'(random_below(2));
+        end while (first == staged.y_first && last == staged.y_last);
+        return {4'd0, last, 4'd0, first};
+      end
+      3: return {24'd0, staged.weight ^ 8'(1 + random_below(255))};
+      4: return {24'd0, staged.leak ^ 8'(1 + random_below(255))};
+      default: return staged.steps ^ (random32() | 32'd1);
+    endcase
+  endfunction
+
+  task automatic run_collision();
+    int first = -3;
+    int last = 3;
+    int register;
+    void'($value$plusargs("collision_first=%d", first));
+    void'($value$plusargs("collision_last=%d", last));
+    power_up(1'b0);
+    load_collision_words();
+    commit_settings(make_settings(1, 6, 0, 1, 1'b1, 1'b0, 160, 40, STEPS));
+    outputs_free();
+
+    // staging registers in turn with WEIGHT at offset 0, then the other five at offset 0
+    for (int offset = first; offset <= last; offset++) begin
+      register = (offset + 9) % 6;
+      host_write(ADDR_COMMIT, 32'd1);
+      collision_point(COLLISION_STAGING, ADDR_CONTROL + 16'(register), staging_value(register), offset);
+    end
+    for (int other = 0; other < 6; other++)
+      if (other != 3 && first <= 0 && last >= 0) begin
+        host_write(ADDR_COMMIT, 32'd1);
+        collision_point(COLLISION_STAGING, ADDR_CONTROL + 16'(other), staging_value(other), 0);
+      end
+
+    // COMMIT writes that set, clear and set again
+    for (int offset = first; offset <= last; offset++) begin
+      host_write(ADDR_COMMIT, 32'd0);
+      collision_point(COLLISION_COMMIT_SET, ADDR_COMMIT, 32'd1, offset);
+    end
+    for (int offset = first; offset <= last; offset++) begin
+      host_write(ADDR_COMMIT, 32'd1);
+      collision_point(COLLISION_COMMIT_CLEAR, ADDR_COMMIT, 32'hffff_fffe, offset);
+    end
+    for (int offset = first; offset <= last; offset++) begin
+      host_write(ADDR_COMMIT, 32'd1);
+      collision_point(COLLISION_COMMIT_AGAIN, ADDR_COMMIT, 32'd1, offset);
+    end
+
+    $display("frame starts against staging writes: %0d, at the write's own edge %0d",
+             collision_points[0], same_edge_hits[0]);
+    $display("against COMMIT writes of 1 with commit clear: %0d, at the write's own edge %0d",
+             collision_points[1], same_edge_hits[1]);
+    $display("against COMMIT writes of 0 with commit set: %0d, at the write's own edge %0d",
+             collision_points[2], same_edge_hits[2]);
+    $display("against COMMIT writes of 1 with commit set: %0d, at the write's own edge %0d",
+             collision_points[3], same_edge_hits[3]);
+    if (same_edge_hits[COLLISION_STAGING] == 0)
+      fail("no frame start met a staging write at one edge");
+    if (same_edge_hits[COLLISION_COMMIT_SET] == 0 || same_edge_hits[COLLISION_COMMIT_CLEAR] == 0 ||
+        same_edge_hits[COLLISION_COMMIT_AGAIN] == 0)
+      fail("no frame start met each kind of COMMIT write at one edge");
+  endtask
+
   // sequence
   task automatic finish_run();
     if (rec_seq != accepted_seq || drv_seq != accepted_seq)
@@ -2043,6 +2250,7 @@ module gsp_tb;
       "reg_reset": run_reg_reset();
       "both_resets": run_both_resets();
       "offset": run_offset();
+      "collision": run_collision();
       default: fail({"unknown test ", test_name});
     endcase
     generator_on = 1'b0;
