@@ -85,7 +85,7 @@ all: synth $(FLOW_TARGETS) equiv
 
 ci-flow: $(FLOW_CI_TARGETS) equiv
 
-ci: signoff-ci ci-flow early
+ci: signoff-ci own-collision ci-flow early
 
 clean:
 	rm -rf $(BUILD) build/signoff

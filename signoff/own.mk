@@ -46,10 +46,10 @@ define own_run
 endef
 
 .PHONY: own own-scan own-xcheck own-gating own-utilization own-clocks own-clock-slew own-tm2 \
-    own-power own-flat-timing own-test
+    own-power own-flat-timing own-collision own-test own-test-collision
 
 own: own-scan own-xcheck own-gating own-utilization own-clocks own-clock-slew own-tm2 own-power \
-    own-flat-timing
+    own-flat-timing own-collision
 
 # scan shift
 own-scan:
@@ -144,6 +144,21 @@ own-flat-timing:
 	@echo "flat-timing: does not apply, gsp is one flat level with no hardened partition, so sign-off times it whole" \
 	    | tee $(OWN_DIR)/flat_timing.txt
 
+# frame starts against register writes at one edge
+# The bench's collision run places each meeting from the port timing alone. Here the same run
+# goes on the RTL with a probe that finds the meetings in the frame-start take and the write
+# strobes, which the sign-off's bench may not name because its netlists lose them.
+COLLISION_RUN = $(OWN_SIM) tools/gate_sim.sh $(1) gsp_collision_probe $(CELL_MODELS) $(RTL) \
+    $(BENCH_FILES) tb/gsp_collision_probe.sv +test=collision $(2)
+
+own-collision:
+	$(call own_run,collision,$(OWN_DIR)/collision.log,$(call COLLISION_RUN,$(OWN_DIR)/collision.log))
+	@grep -q '^COLLISION PASS' $(OWN_DIR)/collision.log \
+	    || { grep -h '^FAIL' $(OWN_DIR)/collision.log \
+	        || echo "FAIL collision: no verdict in $(OWN_DIR)/collision.log"; exit 1; }
+	@grep -h '^collision:' $(OWN_DIR)/collision.log >$(OWN_DIR)/collision.txt
+	@cat $(OWN_DIR)/collision.txt
+
 # bad inputs
 # Each check must fail on its broken input, with a FAIL line of the rule that the break concerns.
 # The clock checks take the placed DEF, which never has a tree.
@@ -157,7 +172,12 @@ endef
 BAD_DIR := $(OWN_DIR)/bad
 BREAK = tclsh tests/cases/own/break_inputs.tcl
 
-own-test:
+own-test-collision:
+	@mkdir -p $(BAD_DIR)
+	$(call own_expect_fail,collision,$(BAD_DIR)/collision.log,^FAIL collision: no frame start met, \
+	    $(call COLLISION_RUN,$(BAD_DIR)/collision.log,$(shell cat tests/cases/own/collision_window.args)))
+
+own-test: own-test-collision
 	@mkdir -p $(BAD_DIR)
 	@$(BREAK) chain $(OWN_NETLIST) $(BAD_DIR)/chain.v
 	$(call own_expect_fail,scan,$(BAD_DIR)/scan.out,^FAIL scan: chain, \
