@@ -21,8 +21,8 @@ value.
          frame that starts between them                            start with commit set, which then clears
    R3    With the record carried as a shift through      serious   A gated record buffer per lane, and stage banks     power runs ``idle``, ``partial``
          eight stages, partial load is 50 to 65% of                gated by the active flag. Still open: the placed    and ``workload`` on the placed
-         full load against the limit of 40%                        netlist gives 52.6% (run 10), since a resting beat   netlist (``make own-power``)
-                                                                   still passes three 192-bit register stages
+         full load against the limit of 40%                        netlist gives 52.6% (run 10), since a resting       netlist (``make own-power``)
+                                                                   beat still passes three 192-bit register stages
    R4    A host table read riding a bubble loses its     serious   The read is captured at a fixed edge after issue,   ``tables``
          word to the pixel behind it                               and the register file copies it one edge later
    R5    A register-port reset lets a late acknowledge   serious   The core drops an unissued access when its          ``reg_reset``
