@@ -3,10 +3,12 @@ Design review
 
 The plan was reviewed against the requirements before design work, and the
 cases below were worked through it. A second reading of the plan added the
-cases D1 to D5, and the power work added D6. Each row gives the failing case,
-its severity, the fix now in the specification, and the testbench run or
-layout run that covers it. The testbench runs are named by their ``+test``
-value.
+cases D1 to D5, and the power work added D6. The testbench's sign-off results
+added F1, a mutant that no run catches, and F2, two same-edge cases of the
+interface specification (Order where requests meet) that no run reached. Each
+row gives the failing case, its severity, the fix now in the specification,
+and the testbench run or layout run that covers it. The testbench runs are
+named by their ``+test`` value.
 
 .. table::
 
@@ -60,4 +62,25 @@ value.
    D6    A ten-entry record buffer clocks and holds      minor     Eight entries. At most seven beats lie between      every run, and a six-entry trial
          three entries that no beat can use                        edge 1 and edge 8 under one advance, so one         that fails ten runs (run 10)
                                                                    entry is spare
+   F1    A mutant that holds A_REN of lane 0's waveform  none      None needed, since no output can show it. The       the mutants check (29 of 30
+         macro at 1 survives every run. The macro then             macro output is loaded only by the stage 2 bank     caught, this one left) and
+         also reads during a host write and shows the              for an active beat and by the host capture          ``tables``
+         written word                                              register after a read, and the bubble of a write
+                                                                   is neither. A copy of the RTL with the change in
+                                                                   all four lanes and an unchanged macro beside each
+                                                                   passed every run, and the two outputs differed in
+                                                                   800 to 21,200 cycles of each run but never when a
+                                                                   register loaded them
+   F2    No run let a frame start meet a staging write   minor     ``collision`` moves the frame's first beat from     ``collision`` and ``make
+         or a COMMIT write at one core_clk edge, so the            three edges before to three edges after the         own-collision``
+         outcomes that the interface specification                 write's edge, for every staging register and for
+         gives for these meetings were never tested                COMMIT writes that set, clear and set again, and
+                                                                   checks every record, drive word and commit
+                                                                   read-back against the model. ``make
+                                                                   own-collision`` repeats it on the RTL with a probe
+                                                                   that finds the meetings in the frame-start take
+                                                                   and the write strobes, 6 with a staging write and
+                                                                   1 with each kind of COMMIT write. Two RTL edits
+                                                                   that let the write win at the same edge passed
+                                                                   every other run and failed ``collision``
    ====  ==============================================  ========  ==================================================  ==================================
