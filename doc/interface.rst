@@ -91,6 +91,12 @@ is at most a few core cycles unless the outputs stall. Every access, table
 writes included, is self-contained and has no side effect beyond its written
 value, so an access carried out twice leaves the same state.
 
+A register write takes effect at the fourth ``core_clk`` edge after the first
+``core_clk`` edge that samples ``reg_req`` at 1. Two edges carry the request
+through its synchronizer, one copies address and data, and the fourth writes
+the register. Because the clocks are unrelated, the edge that first samples
+the request can move by one edge either way from one access to the next.
+
 Register map
 ------------
 

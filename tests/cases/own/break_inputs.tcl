@@ -19,7 +19,8 @@ switch -- $kind {
         set text [string replace $text {*}$pin {.SCD(1'b0)}]
     }
     reset {
-        # reset pin of the rec_out_tuser flop tied high
+        # reset pin of the rec_out_tuser flop tied high, and its D pin fed from its own Q.
+        # the flop loads while the reset is low, so a reset pin alone would be written over
         if {![regexp -indices {\\u_stream_out\.rec_out_tuser\S*\s*\([^;]*;} $text flop]} {
             puts stderr "no rec_out_tuser flop found"
             exit 1
@@ -30,7 +31,11 @@ switch -- $kind {
             puts stderr "the rec_out_tuser flop has no reset pin"
             exit 1
         }
-        puts "broken: [lindex [split $cell] 0] reset tied high"
+        if {![regexp {\.Q\(([^)]*)\)} $cell -> q] || [regsub {\.D\([^)]*\)} $cell ".D($q)" cell] != 1} {
+            puts stderr "the rec_out_tuser flop has no D or Q pin"
+            exit 1
+        }
+        puts "broken: [lindex [split $cell] 0] reset tied high and D fed from Q"
         set text [string replace $text $first $last $cell]
     }
     gates {
