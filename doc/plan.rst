@@ -407,12 +407,12 @@ S = P - I - A/4 from full load F and partial load P.
                                  (mW)    (mW)    (mW)    (mW)     (mW)    / full
    ============================  ======  ======  ======  =======  ======  =======
    run 11, record buffer         2.68    9.21    17.29   11.89    4.32    55.6%
-   run 15, record queue          2.65    7.32    21.76   9.97     5.44    48.6%
+   run 16, record queue          2.34    7.04    20.69   9.38     5.17    48.4%
    ============================  ======  ======  ======  =======  ======  =======
 
 A streamed record cannot pass the block for less than one write of its 192
-bits into the queue, the output multiplexer and the port drivers. In run 15
-these draw 2.87, 1.61 and 0.55 mW at partial load, 5.03 mW together, which
+bits into the queue, the output multiplexer and the port drivers. In run 16
+these draw 2.90, 1.59 and 0.53 mW at partial load, 5.02 mW together, which
 alone is more than A/4 less the idle power. The record data of the bench
 change in about half their bits from beat to beat, so the limit is out of
 reach for such data whatever the rest of the block draws.
@@ -663,8 +663,9 @@ No Metal5 straps are drawn, because the drop does not need them. The grid
 estimate at placement, with vectorless activity (0.2 toggles a cycle on the
 inputs) and 54 mW at the slow corner, gives a worst static drop of 0.68% on
 VDD and 0.67% on VSS against the limit of 3%, fed at the TopMetal1 pins. This
-is an estimate and not the sign-off figure, which comes from the workload's
-activity.
+is an estimate and not the sign-off figure. The sign-off's drop comes from the
+workload's activity and is fed only where the chip's TopMetal2 grid, which the
+integration notes assume, crosses the TopMetal1 straps.
 
 Clock tree
 ----------
