@@ -137,5 +137,29 @@ port nets are longer, because the placer put lane 0's queue in slice 1 and
 swapped the queues of lanes 2 and 3. About half of the fall of the ratio from
 55.1% to 48.4% therefore comes from the larger full-load figure.
 
+Sign-off
+--------
+
+``make signoff`` on this layout ran the whole sign-off and the project's own
+checks. Every check of the sign-off passed except ``record``, because
+``runs/signoff.csv`` still held the figures of run 13, before the change. The
+own checks passed except the power limit.
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 68 s
+   PASS  drc          3 of 3 items passed, 855 s
+   PASS  lvs          11 of 11 items passed, 346 s
+   FAIL  record       14 of 19 items passed, 0 s
+           fail synth_cells: 24174, recorded as 21882 (within 438)
+           fail wire_length_um: 2.4468e+06, recorded as 1.8634e+06 (within 3.73e+04)
+   figures: ... synth_cells=24174 cell_area_um2=5.5659e+05 wire_length_um=2.4468e+06 power_mw=74.149 setup_slack_ns=0.67119 hold_slack_ns=0.088355 ...
+   PASS power: test=idle / test=workload standard-cell power is 7.8%, limit 15%
+   FAIL power: test=partial / test=workload standard-cell power is 48.4%, limit 40%
+
+The wire length rose by 31%, in part from the queues that sit away from their
+pins. The placed cells grew from 30,429 to 32,297 and the synthesized cells
+from 21,882 to 24,174 (the sign-off's count).
+
 Not checked here: the power figures with the sign-off's own parasitics, and
 any activity other than the bench's.
