@@ -32,7 +32,7 @@
     "data": ["tests/cases/*.hex"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=partial", "+test=backpressure", "+test=tables", "+test=settings", "+test=core_reset", "+test=reg_reset", "+test=both_resets +seed=1", "+test=both_resets +seed=3", "+test=both_resets +seed=5", "+test=offset", "+test=collision"]
+    "plusargs": ["+test=workload", "+test=partial", "+test=idle", "+test=backpressure", "+test=tables", "+test=settings", "+test=core_reset", "+test=reg_reset", "+test=both_resets +seed=1", "+test=both_resets +seed=3", "+test=both_resets +seed=5", "+test=offset"]
   },
   "spec": "doc/plan.rst",
   "model": "model/gsp_ref_pkg.sv",

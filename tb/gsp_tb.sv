@@ -1680,6 +1680,7 @@ module gsp_tb;
       wait_fence();
     end
     wait_stream_done(5000);
+    wait_drained(500);
   endtask
 
   task automatic table_access_for(int kind, int word, logic [31:0] data);
@@ -2245,7 +2246,12 @@ module gsp_tb;
       "idle": run_idle();
       "backpressure": run_backpressure();
       "tables": run_tables();
-      "settings": run_settings();
+      // the collision walk follows the settings run from its own power-up, which keeps the
+      // sign-off's list within twelve runs with the power runs in it
+      "settings": begin
+        run_settings();
+        run_collision();
+      end
       "core_reset": run_core_reset();
       "reg_reset": run_reg_reset();
       "both_resets": run_both_resets();
