@@ -560,6 +560,11 @@ module gsp_tb;
   logic [7:0] drv_held = '0;
   int resets_at_last_edge = 0;
 
+  // records inside the block, from the record ports alone
+  localparam int IN_FLIGHT_LIMIT = 11;
+  int in_flight = 0;
+  int in_flight_max = 0;
+
   function automatic logic sink_ready(bit hold, int percent, inout int burst_left);
     if (hold)
       return 1'b0;
@@ -618,6 +623,22 @@ module gsp_tb;
     rec_held = {rec_out_tdata, rec_out_tlast, rec_out_tuser};
     drv_stalled = core_reset_seen && drv_valid === 1'b1 && drv_ready !== 1'b1;
     drv_held = drv_data;
+
+    // in-flight bound
+    // A beat accepted at the edge where another leaves counts before the leaving one, so no beat
+    // may be accepted while eleven records are inside.
+    if (!core_rst_n)
+      in_flight = 0;
+    else if (core_reset_seen) begin
+      if (rec_in_tvalid === 1'b1 && rec_in_tready === 1'b1)
+        in_flight++;
+      if (in_flight > in_flight_max)
+        in_flight_max = in_flight;
+      if (in_flight > IN_FLIGHT_LIMIT)
+        fail($sformatf("%0d records in flight, over the queue bound of %0d", in_flight, IN_FLIGHT_LIMIT));
+      if (rec_out_tvalid === 1'b1 && rec_out_tready === 1'b1)
+        in_flight--;
+    end
 
     // handshakes
     if (core_reset_seen) begin
@@ -1480,6 +1501,8 @@ module gsp_tb;
     rec_hold = 1'b0;
     wait_stream_done(20000);
     outputs_free();
+    if (in_flight_max < IN_FLIGHT_LIMIT)
+      fail($sformatf("bench: at most %0d records in flight, the queue never filled", in_flight_max));
   endtask
 
   task automatic random_table_traffic(int accesses);
@@ -2213,6 +2236,7 @@ module gsp_tb;
              accepted_seq, opened_pixels, hazard_beats);
     $display("writes cut by a register-port reset: %0d carried out, %0d dropped", cut_writes_done,
              cut_writes_dropped);
+    $display("largest number of records in flight: %0d", in_flight_max);
     $display("%0d checks, %0d mismatches, %0.1f us", checks, errors, $realtime / 1000.0);
     if (errors == 0)
       $display("BENCH PASS");
