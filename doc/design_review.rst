@@ -73,18 +73,23 @@ value.
                                                                    passed every run, and the two outputs differed in
                                                                    800 to 21,200 cycles of each run but never when a
                                                                    register loaded them
-   F2    No run let a frame start meet a staging write   minor     ``collision`` moves the frame's first beat from     ``collision`` and ``make
-         or a COMMIT write at one core_clk edge, so the            three edges before to three edges after the         own-collision``
-         outcomes that the interface specification                 write's edge, for every staging register and for
-         gives for these meetings were never tested                COMMIT writes that set, clear and set again, and
-                                                                   checks every record, drive word and commit
-                                                                   read-back against the model. ``make
-                                                                   own-collision`` repeats it on the RTL with a probe
-                                                                   that finds the meetings in the frame-start take
-                                                                   and the write strobes, 6 with a staging write and
-                                                                   1 with each kind of COMMIT write. Two RTL edits
-                                                                   that let the write win at the same edge passed
-                                                                   every other run and failed ``collision``
+   F2    No run let a frame start meet a staging write   minor     The walk of the ``collision`` run moves the         the end of ``settings``,
+         or a COMMIT write at one core_clk edge, so the            frame's first beat from three edges before to       ``collision`` and ``make
+         outcomes that the interface specification                 three edges after the write's edge, for every       own-collision``
+         gives for these meetings were never tested                staging register and for COMMIT writes that set,
+                                                                   clear and set again, and checks every record,
+                                                                   drive word and commit read-back against the model.
+                                                                   The walk also runs at the end of ``settings``,
+                                                                   after that run's own sequence and a fresh
+                                                                   power-up, so the sign-off's twelve runs keep the
+                                                                   three power runs. ``make own-collision`` repeats
+                                                                   ``collision`` on the RTL with a probe that finds
+                                                                   the meetings in the frame-start take and the write
+                                                                   strobes, 6 with a staging write and 1 with each
+                                                                   kind of COMMIT write. The probe found the same
+                                                                   meetings, and no others, in ``settings``. Two RTL
+                                                                   edits that let the write win at the same edge
+                                                                   passed every other run and failed ``collision``
    Q1    With the record queue partial load is still     serious   None in the RTL. The power section of the           ``own-power`` on the final layout
          48.4% of full load, and full load rose by 0.9             specification derives the floor: the queue write,   of run 16, listed as open
          mW, so part of the gain comes from the                    the output multiplexer and the port drivers draw
@@ -110,10 +115,15 @@ value.
          paths was measured on register-driven                     the stand-alone constraints with sign-off's on
          outputs, and ``rec_out_tdata`` now leaves                 each build
          through logic
-   Q7    Worked and held: the queue bound (at most       none      Eleven entries. A beat is accepted only while at    ``backpressure``, ``tables``,
-         eleven entries in use, none accepted above                most ten are in use, and a probe of the             ``core_reset``, ``reg_reset``,
-         ten), stalls on either output alone, both                 occupancy peaked at eleven. With ten entries the    ``both_resets``, ``offset``,
-         and alternating, resets in every phase,                   ``backpressure``, ``tables``, ``core_reset`` and    ``settings`` and the in-flight
-         bubbles, frame flags, the fields of opened,               ``reg_reset`` runs fail                             bound of the bench's monitor
-         running and resting pixels, port timing
+   Q7    Worked and held: the queue bound (at most       none      Eleven entries. A beat is accepted only while at    the in-flight bound of the bench's
+         eleven entries in use, none accepted above                most ten are in use, and a probe of the occupancy   port monitor in every run,
+         ten), stalls on either output alone, both                 peaked at eleven. With ten entries the              ``backpressure``, which must reach
+         and alternating, resets in every phase,                   ``backpressure``, ``tables``, ``core_reset`` and    eleven, and ``tables``,
+         bubbles, frame flags, the fields of opened,               ``reg_reset`` runs fail. The bench's port monitor   ``core_reset``, ``reg_reset``,
+         running and resting pixels, port timing                   counts accepted record beats less completed record  ``both_resets``, ``offset`` and
+                                                                   output beats and fails any run in which the count   ``settings``
+                                                                   exceeds eleven. ``backpressure`` also fails unless
+                                                                   the count reaches eleven. A copy of the RTL whose
+                                                                   input slice always shows space failed the bound in
+                                                                   ``backpressure``, ``settings`` and ``core_reset``
    ====  ==============================================  ========  ==================================================  ==================================
