@@ -79,6 +79,13 @@ set strap_pitch 80.0
 set pin_band 38.825
 
 # placement
+# Each byte of a lane's record queue is held in a region above its pins, below the model table.
+# The regions stand a channel apart and are sized so that their entries fill the given share of
+# them. The placer raises its target density inside them to match.
+set queue_pattern {^g_lane\\?\[([0-9]+)\\?\]\.u_lane\.g_entry}
+set queue_gate_byte 3
+set queue_channel 8.0
+set queue_fill 0.8
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
 set place_density 0.45
