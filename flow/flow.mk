@@ -227,7 +227,8 @@ check-floorplan: $(PLACE_DIR)/gsp.def $(FLOORPLAN_DIR)/gsp.def
 	    || { grep -E '^(FAIL|check_floorplan|Error)' $(CHECK_DIR)/check_floorplan.log; exit 1; }
 	grep -E '^check_floorplan' $(CHECK_DIR)/check_floorplan.log
 
-# Each broken copy of the placed DEF must fail the check on the rule named after the colon.
+# Each broken copy of the placed DEF must fail the check on the rule named after the colon, and
+# the copy with two lanes' queue flops exchanged on the queue rule.
 BROKEN_CASES := flip:macros swap:pins
 
 check-floorplan-test: $(PLACE_DIR)/gsp.def $(FLOORPLAN_DIR)/gsp.def
@@ -242,6 +243,12 @@ check-floorplan-test: $(PLACE_DIR)/gsp.def $(FLOORPLAN_DIR)/gsp.def
 	        || { echo "check-floorplan failed $$name, but not on $$rule"; exit 1; }; \
 	    grep "^FAIL" $(CHECK_DIR)/$$name.log; \
 	done
+	tclsh tests/cases/own/break_inputs.tcl queue $< $(CHECK_DIR)/queue.def
+	if $(call CHECK_FLOORPLAN,$(CHECK_DIR)/queue.def) >$(CHECK_DIR)/queue.log 2>&1; then \
+	    echo "check-floorplan passed the broken DEF queue"; exit 1; \
+	fi
+	grep -q "^FAIL queue:" $(CHECK_DIR)/queue.log || { echo "check-floorplan failed queue, but not on queue"; exit 1; }
+	grep "^FAIL" $(CHECK_DIR)/queue.log
 
 # hand-over to the top Makefile
 FLOW_NETLIST := $(PLACE_DIR)/gsp.v

@@ -188,6 +188,38 @@ foreach blockage [$block getBlockages] {
 }
 result keepouts [expr {$blocked >= $lanes + 1}] "$blocked placement blockages behind the macros"
 
+# record queues
+set queues [dict create]
+foreach inst $cells {
+    if {[regexp $queue_pattern [$inst getName] -> lane]} {
+        dict lappend queues $lane $inst
+    }
+}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set model [dict get $macros $lane model]
+    if {![dict exists $queues $lane] || $model eq "NULL"} {
+        result queue 0 "lane $lane has no record queue or no model table"
+        continue
+    }
+    set slice_x0 [expr {[$core xMin] + $lane * $slice}]
+    set slice_x1 [expr {$slice_x0 + $slice}]
+    set band_top [expr {[[$model getBBox] yMin] - round($halo_y * $units)}]
+    set members [dict get $queues $lane]
+    set outside {}
+    set sum_x 0.0
+    foreach inst $members {
+        set b [$inst getBBox]
+        set sum_x [expr {$sum_x + ([$b xMin] + [$b xMax]) / 2.0}]
+        if {[$b xMin] < $slice_x0 || [$b xMax] > $slice_x1 || [$b yMax] > $band_top} {
+            lappend outside [$inst getName]
+        }
+    }
+    result queue [expr {[llength $outside] == 0}] [string trimright [format \
+        "lane %d, %d cells at mean x %.2f um, %d outside x %.2f to %.2f um below y %.2f um %s" \
+        $lane [llength $members] [um [expr {$sum_x / [llength $members]}]] [llength $outside] \
+        [um $slice_x0] [um $slice_x1] [um $band_top] [lrange $outside 0 2]]]
+}
+
 # pins
 set listed [dict create]
 set order {}

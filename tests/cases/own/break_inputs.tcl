@@ -1,6 +1,6 @@
 lassign $argv kind input output
 if {$output eq ""} {
-    puts stderr "usage: tclsh break_inputs.tcl chain|reset|gates|rows|weak|budget|activity INPUT OUTPUT"
+    puts stderr "usage: tclsh break_inputs.tcl chain|reset|gates|rows|weak|budget|activity|queue INPUT OUTPUT"
     exit 2
 }
 
@@ -97,6 +97,22 @@ switch -- $kind {
         }
         set text [join $kept \n]
         puts "broken: $dropped nets left out of the activity"
+    }
+    queue {
+        # first record queue flop of lane 0 exchanged with that of lane 1
+        set places {}
+        foreach lane {0 1} {
+            set pattern [format {(- g_lane\\\[%d\\\]\.u_lane\.g_entry\\\[0\\\]\.data\\\[0\\\]\S* \S+ \+ PLACED \( )(\d+ \d+)( \))} $lane]
+            if {![regexp $pattern $text -> - place]} {
+                puts stderr "no placed queue flop of lane $lane found"
+                exit 1
+            }
+            lappend places $pattern $place
+        }
+        lassign $places first first_place second second_place
+        regsub $first $text "\\1$second_place\\3" text
+        regsub $second $text "\\1$first_place\\3" text
+        puts "broken: the first queue flops of lanes 0 and 1 exchanged"
     }
     default {
         puts stderr "unknown kind $kind"
