@@ -401,6 +401,7 @@ S = P - I - A/4 from full load F and partial load P.
    ============================  ======  ======  ======  =======  ======  =======
    run 11, record buffer         2.68    9.21    17.29   11.89    4.32    55.6%
    run 15, record queue          2.65    7.32    21.76   9.97     5.44    48.6%
+   run 16, queue regions         1.93    5.84    19.74   7.76     4.93    46.2%
    ============================  ======  ======  ======  =======  ======  =======
 
 A streamed record cannot pass the block for less than one write of its 192
@@ -549,6 +550,46 @@ closer to a macro than that. Placement blockages fill the gaps between facing
 macro backs and the strips between the outer macros and the core edge, over
 the height that the facing macros share.
 
+Record queue placement
+^^^^^^^^^^^^^^^^^^^^^^
+
+Every streamed beat is written from the south pins into a queue entry and read
+from one back to the south pins, so each lane's record queue is placed in the
+south band of its own slice, over its pins. The queue is held byte by byte.
+Byte k of lane n holds bits 48n+8k to 48n+8k+7 of all eleven entries, 88 flops,
+and its pins are the rec_in byte and the rec_out byte of the same bits, 16 pins
+that span 65.00 um. A placement region over these pins holds the byte's flops.
+The lane's eleven clock gates, which each clock one entry across all six
+bytes, join byte 3.
+
+Each region stands 4 um in from the outer pins at either end, so it is 57.00
+um wide and neighbouring regions of a lane are 12.12 um apart. It starts at
+the core's south edge and has as many whole rows as its cells need to fill
+80% of it. In the current netlist a byte of sg13g2_sdfrbpq_1 flops has 5,588
+um2 of cells and takes 33 rows, up to y = 136.08 um. Byte 3 with the
+sg13g2_slgcp_1 gates has 5,928 um2 and takes 35 rows, up to y = 143.64 um. Both fill 78.6%, and the placer raises its target
+density inside the regions to match. Every region lies below the model tables'
+keep-out at y = 393.66 um, and the flow stops if one would leave its slice or
+reach above that.
+
+.. table::
+
+   ====  ===============================  ======================
+   lane  regions of bytes 0 to 5, x (um)  slice x (um)
+   ====  ===============================  ======================
+   0     68.22 to 470.82                  10.08 to 479.04
+   1     482.94 to 885.54                 479.04 to 948.00
+   2     1009.98 to 1412.58               948.00 to 1416.96
+   3     1424.70 to 1827.30               1416.96 to 1885.92
+   ====  ===============================  ======================
+
+The regions are inclusive. Only the named flops and gates are held, and the
+write gates and read multiplexers, which synthesis leaves without the queue's
+names, are placed among them by their connections, together with the port
+buffers and later tree and repair buffers. The channels between the regions
+and the band above them, up to the model tables, are left to the rest of the
+south band's logic.
+
 Floorplan check
 ^^^^^^^^^^^^^^^
 
@@ -579,11 +620,14 @@ any of these:
                  none ending on a synchronizer's first stage, each flop in one
    enable        every SCE pin hangs on scan_en through buffers, with at most
                  8 loads on a net
+   queue         every record queue flop and clock gate of a lane lies in its
+                 slice and below the model tables' keep-out
    ============  =================================================================
 
-Its own test breaks two copies of the placed DEF, one with lane 1's model
-table mirrored and one with the first two south pins exchanged, and requires
-that the check fails each on the rule that the break concerns.
+Its own test breaks three copies of the placed DEF, one with lane 1's model
+table mirrored, one with the first two south pins exchanged and one with the
+first queue flops of lanes 0 and 1 exchanged, and requires that the check
+fails each on the rule that the break concerns.
 
 Pins
 ----
