@@ -26,9 +26,10 @@ standard cells without filler, in um2.
    13   recorded-signoff  whole sign-off, PASS        +0.647   0      +0.090   0         0      533,813
    14   chip-grid-drop    drop check alone, PASS      \-       \-     \-       \-        \-     533,813
    15   clock-power       routed, timing sign-off     +0.631   0      +0.102   0         0      523,626
+   16   queue-placement   routed, extracted, GDS      +0.468   0      +0.084   0         0      549,193
    ===  ================  ==========================  =======  =====  =======  ========  =====  =======
 
-Runs 1 to 5, 8, 10 and 11 give the flow's own timing, on placement estimates before
+Runs 1 to 5, 8, 10, 11 and 16 give the flow's own timing, on placement estimates before
 routing and on its own extraction after it. Runs 6, 7, 9, 12, 13 and 15 give the
 sign-off's timing, run 15 from its slack, electrical, clocks and sdc checks alone.
 Run 14 checks the static drop alone on the layout of runs 11 to 13, fed at the
@@ -36,7 +37,8 @@ crossings of the chip grid given in the integration notes.
 The overflow of run 7 counts the gcell edges that its global route left
 over their adjusted capacity. The RTL changed while these runs were made, so
 runs 1 to 6 are built from a synthesized netlist of 20,454 cells, run 7 from
-one of 20,399 cells and runs 8 to 15 from one of 21,890 cells.
+one of 20,399 cells, runs 8 to 15 from one of 21,890 cells and run 16 from one
+of 24,182 cells.
 ``signoff.csv`` holds the main figures of run 13, written by the sign-off
 command's ``--record``.
 
