@@ -412,9 +412,9 @@ S = P - I - A/4 from full load F and partial load P.
    ============================  ======  ======  ======  =======  ======  =======
 
 A streamed record cannot pass the block for less than one write of its 192
-bits into the queue, the output multiplexer and the port drivers. In run 16
-these draw 2.90, 1.59 and 0.53 mW at partial load, 5.02 mW together, which
-alone is more than A/4 less the idle power. The record data of the bench
+bits into the queue, the output multiplexer and the port drivers. In run 17
+these draw 2.85, 1.15 and 0.16 mW at partial load, 4.16 mW together, which
+alone is more than A/4 less the idle power (3.00 mW). The record data of the bench
 change in about half their bits from beat to beat, so the limit is out of
 reach for such data whatever the rest of the block draws.
 
