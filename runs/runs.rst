@@ -29,10 +29,12 @@ standard cells without filler, in um2.
    16   record-queue      whole sign-off, FAIL        +0.671   0      +0.088   0         0      556,590
    17   queue-placement   routed, extracted, GDS      +0.468   0      +0.084   0         0      549,193
    18   recorded-queue    whole sign-off, PASS        +0.528   0      +0.098   0         0      549,193
+   19   release-1.0       make signoff, clean clone   +0.528   0      +0.098   0         0      549,193
+   20   release-1.0       release sign-off, PASS      +0.528   0      +0.098   0         0      549,193
    ===  ================  ==========================  =======  =====  =======  ========  =====  =======
 
 Runs 1 to 5, 8, 10, 11 and 17 give the flow's own timing, on placement estimates before
-routing and on its own extraction after it. Runs 6, 7, 9, 12, 13, 15, 16 and 18 give the
+routing and on its own extraction after it. Runs 6, 7, 9, 12, 13, 15, 16 and 18 to 20 give the
 sign-off's timing, run 15 from its slack, electrical, clocks and sdc checks alone.
 Run 14 checks the static drop alone on the layout of runs 11 to 13, fed at the
 crossings of the chip grid given in the integration notes.
@@ -40,7 +42,7 @@ The overflow of run 7 counts the gcell edges that its global route left
 over their adjusted capacity. The RTL changed while these runs were made, so
 runs 1 to 6 are built from a synthesized netlist of 20,454 cells, run 7 from
 one of 20,399 cells, runs 8 to 15 from one of 21,890 cells and run 16 from one
-of 24,182 cells, with the record queue, and runs 17 and 18 from the same netlist.
+of 24,182 cells, with the record queue, and runs 17 to 20 from the same netlist.
 ``signoff.csv`` holds the main figures of run 18, written by the sign-off
 command's ``--record``.
 

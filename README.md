@@ -18,7 +18,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 Figures come from the whole sign-off run 18 on the layout of run 17, which also wrote
 `runs/signoff.csv` ([runs/recorded-queue.rst](runs/recorded-queue.rst)), and from the project's own
-checks (`make own`) on the same layout. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
+checks (`make own`) on the same layout. The release run 19 gave the same figures. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
 derates and extracted parasitics, and hold also at the typical and fast corners.
 
 | target | specification | result | source |
@@ -55,9 +55,11 @@ SRAM power rests on the SRAMs' Liberty alone. All figures are estimates.
 
 ## Status
 
-This commit is release 1.0. The block is **not signed off**. The whole sign-off gives SIGNOFF PASS
-on the routed layout (run 18), but the project's own power check fails: partial load draws more
-than 40% of full load.
+Release 1.0 is commit 365a9de. `make signoff` on a clean clone of it (run 19) rebuilt every result
+and gave every figure above, and `signoff run signoff/gsp.toml --release` on that build (run 20)
+gave SIGNOFF PASS ([runs/release-1.0.rst](runs/release-1.0.rst)). Commits after it add only these
+records. The block is **not signed off**: the project's own power check fails, since partial load
+draws more than 40% of full load, and the sign-off command does not judge that check.
 
 Closed:
 
