@@ -57,8 +57,9 @@ SRAM power rests on the SRAMs' Liberty alone. All figures are estimates.
 
 Release 1.0 is commit 365a9de. `make signoff` on a clean clone of it (run 19) rebuilt every result
 and gave every figure above, and `signoff run signoff/gsp.toml --release` on that build (run 20)
-gave SIGNOFF PASS ([runs/release-1.0.rst](runs/release-1.0.rst)). Commits after it add only these
-records. The block is **not signed off**: the project's own power check fails, since partial load
+gave SIGNOFF PASS ([runs/release-1.0.rst](runs/release-1.0.rst)). Commits after it add these
+records and rename one variable in the hand-off constraint writer, whose constraints come out the
+same. The block is **not signed off**: the project's own power check fails, since partial load
 draws more than 40% of full load, and the sign-off command does not judge that check.
 
 Closed:
