@@ -70,7 +70,15 @@ With ten entries the ``backpressure``, ``tables``, ``core_reset`` and
    final, record queue, tree of run 11         2.650   15.414   31.733    48.6%
    run 15, final, record buffer, new tree      2.407   15.362   27.886    55.1%
    run 16, final, record queue, new tree       2.338   14.552   30.072    48.4%
+   run 10, clock tree stage, record buffer     2.384   15.442   27.927    55.3%
+   run 17, clock tree stage, queue regions     1.534   12.011   26.339    45.6%
+   run 17, final, queue regions                1.929   12.698   27.501    46.2%
    ==========================================  ======  =======  ========  ======
+
+The clock tree stage writes no netlist, so for its rows one was written from
+the stage's database with ``write_verilog`` and analysed by ``make own-power
+OWN_STAGE=cts OWN_SPEF=``, with placement parasitics. Run 17 holds each lane's
+queue over its pins (``queue-placement.rst``) and is the best figure.
 
 The first queue passed the bench's random data, which the DMA may drive
 between beats, to all eleven entries' isolation gates, and idle rose by 0.9
