@@ -46,7 +46,7 @@ define own_run
 endef
 
 .PHONY: own own-scan own-xcheck own-gating own-utilization own-clocks own-clock-slew own-tm2 \
-    own-power own-flat-timing own-collision own-test own-test-collision
+    own-power own-power-split own-flat-timing own-collision own-test own-test-collision
 
 own: own-scan own-xcheck own-gating own-utilization own-clocks own-clock-slew own-tm2 own-power \
     own-flat-timing own-collision
@@ -138,6 +138,22 @@ own-power:
 	done
 	@tclsh scripts/power_summary.tcl $(OWN_DIR)/power $(OWN_DIR)/power.txt
 
+# power by part
+# Splits each power run's standard-cell power by part of the design and derives idle, streaming
+# and active power for each part. It reads the activity that own-power leaves behind.
+own-power-split:
+	@mkdir -p $(OWN_DIR)/power_split
+	@for run in $(POWER_RUNS); do \
+	    RUN=$$run DEF=$(OWN_DEF) SDC=$(FUNC_SDC) SPEF=$(OWN_SPEF) SAIF=$(OWN_DIR)/power/$$run.saif \
+	        WINDOW=$(OWN_DIR)/power/$$run.window OUTPUT=$(OWN_DIR)/power_split/$$run.power.txt \
+	        SPLIT=$(OWN_DIR)/power_split/$$run.txt SPLIT_CELLS=$(OWN_DIR)/power_split/$$run.cells \
+	        $(OWN_PNR) scripts/power_split.tcl >$(OWN_DIR)/power_split/$$run.log 2>&1 \
+	        || { grep -h '^FAIL' $(OWN_DIR)/power_split/$$run.log \
+	            || echo "FAIL power split: the test=$$run split stopped, see $(OWN_DIR)/power_split/$$run.log"; \
+	            exit 1; }; \
+	done
+	@tclsh scripts/power_split_table.tcl $(OWN_DIR)/power_split $(OWN_DIR)/power_split.txt
+
 # flat timing across a hierarchy
 own-flat-timing:
 	@mkdir -p $(OWN_DIR)
@@ -214,3 +230,11 @@ own-test: own-test-collision
 	$(call own_expect_fail,power,$(BAD_DIR)/power.log,^FAIL power: .* gives [0-9]* nets, \
 	    RUN=idle DEF=$(OWN_DEF) SDC=$(FUNC_SDC) SPEF=$(OWN_SPEF) SAIF=$(BAD_DIR)/power/half.saif \
 	    WINDOW=$(BAD_DIR)/power/idle.window OUTPUT=$(BAD_DIR)/power.txt $(OWN_PNR) scripts/power.tcl)
+	@mkdir -p $(BAD_DIR)/power_split
+	@for run in $(POWER_RUNS); do \
+	    test -f $(OWN_DIR)/power_split/$$run.txt \
+	        || { echo "FAIL own-test: no test=$$run split to break, run make own-power-split first"; exit 1; }; \
+	    sed '/^queue:entry_gate /d' $(OWN_DIR)/power_split/$$run.txt >$(BAD_DIR)/power_split/$$run.txt; \
+	done
+	$(call own_expect_fail,power-split,$(BAD_DIR)/power_split.log,^FAIL power split: the rows of idle add up, \
+	    tclsh scripts/power_split_table.tcl $(BAD_DIR)/power_split $(BAD_DIR)/power_split.txt)
