@@ -98,3 +98,15 @@ The change is therefore expected to miss the limit. The queue entry registers,
 their gates and clocks, the output multiplexer and the port buffers draw 3.38
 mW of I + S, so the limit leaves 1.55 mW for idle power and every other part,
 which draw 4.38 mW in release 1.0.
+
+A third candidate came from the first variants at the clock tree stage. The
+entry gates clear the D pins of an entry that is not written, so the written
+entry's D pins rise and fall again for every 1 bit of its record. An entry
+gate that holds the entry's own output instead (D is the group's data while
+the write pointer is on the entry, else Q) lets a D pin move only where the
+new record differs from the one that it replaces, about half as often. With
+the D-pin activity of 60 entry registers set to that of their Q pins on the
+clock tree stage's layout, their power fell by 15.8%, which is about 0.23 mW
+at partial load and 0.21 mW at full load for the 2,112 entry registers, and
+the entry gates' outputs switch half as often. The multiplexer cells that
+replace the NOR gates are larger, and their cost is not estimated.
