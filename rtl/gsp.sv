@@ -1,6 +1,7 @@
 module gsp #(
   parameter int LANES = 4,
-  parameter int ENTRIES = 11
+  parameter int ENTRIES = 11,
+  parameter int GROUP = 4
 ) (
   input  logic                  core_clk,
   input  logic                  core_rst_n,
@@ -51,6 +52,7 @@ module gsp #(
   logic                  bubble_take;
   logic                  accept;
   logic [ENTRIES-1:0]    write_pointer;
+  logic [(ENTRIES+GROUP-1)/GROUP-1:0] write_group;
   logic [ENTRIES-1:0]    take_pointer;
   logic [ENTRIES-1:0]    output_pointer;
   logic                  result_write;
@@ -128,7 +130,8 @@ module gsp #(
   // input slice
   gsp_stream_in #(
     .LANES   (LANES),
-    .ENTRIES (ENTRIES)
+    .ENTRIES (ENTRIES),
+    .GROUP   (GROUP)
   ) u_stream_in (
     .clk           (core_clk),
     .rst_n         (core_rst_n_int),
@@ -144,6 +147,7 @@ module gsp #(
     .bubble_req    (bubble_req),
     .accept        (accept),
     .write_pointer (write_pointer),
+    .write_group   (write_group),
     .take_pointer  (take_pointer),
     .head_target   (head_target),
     .head_last     (head_last),
@@ -193,7 +197,8 @@ module gsp #(
   for (genvar n = 0; n < LANES; n++) begin : g_lane
     gsp_lane #(
       .LANE    (n),
-      .ENTRIES (ENTRIES)
+      .ENTRIES (ENTRIES),
+      .GROUP   (GROUP)
     ) u_lane (
       .clk         (core_clk),
       .rst_n       (core_rst_n_int),
@@ -203,6 +208,7 @@ module gsp #(
       .accept      (accept),
       .in_record   (rec_in_tdata[n*48 +: 48]),
       .write_pointer (write_pointer),
+      .write_group   (write_group),
       .take_pointer  (take_pointer),
       .in_valid    (beat_take),
       .in_target   (head_target[n*4 +: 4]),

@@ -1,6 +1,7 @@
 module gsp_lane #(
   parameter int LANE = 0,
-  parameter int ENTRIES = 11
+  parameter int ENTRIES = 11,
+  parameter int GROUP = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -10,6 +11,7 @@ module gsp_lane #(
   input  logic        accept,
   input  logic [47:0] in_record,
   input  logic [ENTRIES-1:0] write_pointer,
+  input  logic [(ENTRIES+GROUP-1)/GROUP-1:0] write_group,
   input  logic [ENTRIES-1:0] take_pointer,
   input  logic        in_valid,
   input  logic [3:0]  in_target,
@@ -64,7 +66,7 @@ module gsp_lane #(
   logic               start_active;
   logic [5:0]         start_phase;
   logic [8:0]         start_wave_addr;
-  logic [47:0]        arriving;
+  (* keep *) logic [47:0] arriving;
   logic [47:0]        queued;
   logic [47:0]        view;
   logic [47:0]        head;
@@ -170,10 +172,21 @@ module gsp_lane #(
   // a record is written once, straight from the port, and left in its entry until it leaves
   // at the output pins. the resting dwell count is applied on the way in.
   // the port data pass on only with a handshake, because the DMA may drive any value between
-  // beats and the bus fans out to every entry.
+  // beats. the gated bus is kept, or synthesis would fold the handshake into the group gates
+  // and the port bits would reach all of them between beats.
   assign arriving = {48{accept}} & in_record;
   assign queued = {arriving[47:46], (arriving[45:40] == 6'd63) ? 6'd63 : arriving[45:40] + 6'd1,
                    arriving[39:0]};
+
+  // the entries stand in groups, and a record reaches only the group under the write
+  // pointer. the group's data are kept apart from the entry gates, or synthesis would merge
+  // both gates and the port bus would reach every entry again. they are held inverted, so
+  // that each entry gate is a single NOR.
+  for (genvar g = 0; g < (ENTRIES + GROUP - 1) / GROUP; g++) begin : g_group
+    (* keep *) logic [47:0] data_n;
+
+    assign data_n = ~({48{write_group[g]}} & queued);
+  end
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     gsp_clock_gate u_gate (
@@ -186,9 +199,9 @@ module gsp_lane #(
     logic [47:0] write_data;
     logic [47:0] data;
 
-    // pass the port data only to the entry under the write pointer. a shared bus
-    // would toggle the D pins of every entry on every beat.
-    assign write_data = {48{write_pointer[i]}} & queued;
+    // pass the group's data only to the entry under the write pointer, so that the D pins of
+    // the other entries stay still
+    assign write_data = ~(g_group[i / GROUP].data_n | {48{~write_pointer[i]}});
 
     always_ff @(posedge clk_entry[i]) begin
       data <= write_data;

@@ -1,6 +1,7 @@
 module gsp_stream_in #(
   parameter int LANES = 4,
-  parameter int ENTRIES = 11
+  parameter int ENTRIES = 11,
+  parameter int GROUP = 4
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -18,6 +19,7 @@ module gsp_stream_in #(
   input  logic                  bubble_req,
   output logic                  accept,
   output logic [ENTRIES-1:0]    write_pointer,
+  output logic [(ENTRIES+GROUP-1)/GROUP-1:0] write_group,
   output logic [ENTRIES-1:0]    take_pointer,
   output logic [LANES*4-1:0]    head_target,
   output logic                  head_last,
@@ -29,6 +31,7 @@ module gsp_stream_in #(
   // the records go straight from the port into the lanes' record queues. this slice holds
   // only what the start unit and the beat control need beside them.
   localparam int BEAT = LANES * 4 + 2;
+  localparam int GROUPS = (ENTRIES + GROUP - 1) / GROUP;
 
   logic            space;
   logic            head_valid;
@@ -45,6 +48,8 @@ module gsp_stream_in #(
   logic            head_clk;
   logic            second_clk;
   logic            pointer_clk;
+  logic [ENTRIES-1:0] write_next;
+  logic [GROUPS-1:0]  group_next;
 
   // joined handshake
   assign accept = space & rec_in_tvalid & tgt_tvalid;
@@ -80,13 +85,27 @@ module gsp_stream_in #(
     .gated_clk (pointer_clk)
   );
 
+  // the write group names the group of entries under the write pointer. it is a register of
+  // its own, so that the lanes' group gates open from a flop and do not glitch while the
+  // pointer moves inside a group.
+  assign write_next = {write_pointer[ENTRIES-2:0], write_pointer[ENTRIES-1]};
+
+  always_comb begin
+    group_next = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      group_next[i / GROUP] = group_next[i / GROUP] | write_next[i];
+    end
+  end
+
   always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= ENTRIES'(1);
+      write_group <= GROUPS'(1);
       take_pointer <= ENTRIES'(1);
     end else begin
       if (accept) begin
-        write_pointer <= {write_pointer[ENTRIES-2:0], write_pointer[ENTRIES-1]};
+        write_pointer <= write_next;
+        write_group <= group_next;
       end
       if (beat_take) begin
         take_pointer <= {take_pointer[ENTRIES-2:0], take_pointer[ENTRIES-1]};
