@@ -81,7 +81,7 @@ own-utilization:
 	    DEF=$(OWN_DEF) OUTPUT=$(OWN_DIR)/utilization.txt $(OWN_PNR) scripts/utilization.tcl)
 	@cat $(OWN_DIR)/utilization.txt
 
-# clock skew and insertion delay
+# clock skew, insertion delay and clock gating checks
 own-clocks:
 	@mkdir -p $(OWN_DIR)
 	@status=0; \
@@ -161,8 +161,9 @@ own-collision:
 
 # bad inputs
 # Each check must fail on its broken input, with a FAIL line of the rule that the break concerns.
-# The clock tree check takes the placed DEF, which never has a tree, and the slew check a copy of
-# the final layout with weakened tree buffers.
+# The clock tree check takes the placed DEF, which never has a tree, and the final layout under
+# constraints that budget the record stream's ready too late for the clock gates it enables. The
+# slew check takes a copy of the final layout with weakened tree buffers.
 # $(call own_expect_fail,CHECK,LOG,PATTERN,COMMAND)
 define own_expect_fail
 	@if $(4) >$(2) 2>&1; then echo "FAIL own-test: $(1) passed a broken input, see $(2)"; exit 1; fi
@@ -197,6 +198,10 @@ own-test: own-test-collision
 	$(call own_expect_fail,clocks,$(BAD_DIR)/clocks.log,^FAIL clocks: core_clk: no tree, \
 	    CORNER=slow DEF=$(PLACE_DIR)/gsp.def SDC=$(FUNC_SDC) SPEF= OUTPUT=$(BAD_DIR)/clocks.txt \
 	    ARRIVALS=$(BAD_DIR)/clock_arrivals.txt $(OWN_PNR) scripts/clock_tree.tcl)
+	$(call own_expect_fail,clock-gating,$(BAD_DIR)/clock_gating.log,^FAIL clocks: core_clk: .* fail the enable setup check, \
+	    CORNER=slow DEF=$(FINAL_DIR)/gsp.def SDC=tests/cases/own/late_enable.sdc SPEF=$(FINAL_DIR)/gsp.spef \
+	    OUTPUT=$(BAD_DIR)/clock_gating.txt ARRIVALS=$(BAD_DIR)/clock_gating_arrivals.txt \
+	    $(OWN_PNR) scripts/clock_tree.tcl)
 	@$(BREAK) weak $(FINAL_DIR)/gsp.def $(BAD_DIR)/weak.def
 	$(call own_expect_fail,clock-slew,$(BAD_DIR)/clock_slew.log,^FAIL clock-slew: .* over 0.380 ns, \
 	    MODE=func CORNER=slow SDC=$(FUNC_SDC) DEF=$(BAD_DIR)/weak.def SPEF=$(FINAL_DIR)/gsp.spef \
