@@ -46,10 +46,11 @@ define own_run
 endef
 
 .PHONY: own own-scan own-xcheck own-gating own-utilization own-clocks own-clock-slew own-tm2 \
-    own-power own-power-split own-flat-timing own-collision own-test own-test-collision
+    own-power own-power-split own-flat-timing own-collision own-queue-checks own-test \
+    own-test-collision
 
 own: own-scan own-xcheck own-gating own-utilization own-clocks own-clock-slew own-tm2 own-power \
-    own-flat-timing own-collision
+    own-flat-timing own-collision own-queue-checks
 
 # scan shift
 own-scan:
@@ -174,6 +175,24 @@ own-collision:
 	        || echo "FAIL collision: no verdict in $(OWN_DIR)/collision.log"; exit 1; }
 	@grep -h '^collision:' $(OWN_DIR)/collision.log >$(OWN_DIR)/collision.txt
 	@cat $(OWN_DIR)/collision.txt
+
+# record queue write isolation
+# Every bench run of the sign-off's list goes on the RTL with a checker bound into gsp, which holds
+# the write group, the group data and each entry's write data to the write pointer at every core
+# edge. A run's plusargs are joined by commas in QUEUE_RUNS.
+QUEUE_RUNS := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+own-queue-checks:
+	@rm -rf $(OWN_DIR)/queue_checks && mkdir -p $(OWN_DIR)/queue_checks
+	@logs=; \
+	for run in $(QUEUE_RUNS); do \
+	    log=$(OWN_DIR)/queue_checks/$$(echo $${run//+/} | tr ',=' '_-').log; \
+	    logs="$$logs $$log"; \
+	    $(OWN_SIM) tools/gate_sim.sh $$log gsp_tb $(CELL_MODELS) $(RTL) $(BENCH_FILES) \
+	        tb/gsp_queue_checks.sv $${run//,/ } \
+	        || echo "FAIL queue-checks: $${run//,/ } stopped with exit $$?" >>$$log; \
+	done; \
+	tclsh scripts/queue_checks.tcl $(OWN_DIR)/queue_checks.txt $$logs
 
 # bad inputs
 # Each check must fail on its broken input, with a FAIL line of the rule that the break concerns.
