@@ -47,7 +47,7 @@ endef
 
 .PHONY: own own-scan own-xcheck own-gating own-utilization own-clocks own-clock-slew own-tm2 \
     own-power own-power-split own-flat-timing own-collision own-queue-checks own-test \
-    own-test-collision
+    own-test-collision own-test-queue-checks
 
 own: own-scan own-xcheck own-gating own-utilization own-clocks own-clock-slew own-tm2 own-power \
     own-flat-timing own-collision own-queue-checks
@@ -213,7 +213,18 @@ own-test-collision:
 	$(call own_expect_fail,collision,$(BAD_DIR)/collision.log,^FAIL collision: no frame start met, \
 	    $(call COLLISION_RUN,$(BAD_DIR)/collision.log,$(shell cat tests/cases/own/collision_window.args)))
 
-own-test: own-test-collision
+# The write group keeps group 2 when the write pointer wraps from entry 10 to entry 0.
+QUEUE_BREAK := tests/cases/own/queue_group_wrap.patch
+
+own-test-queue-checks:
+	@rm -rf $(BAD_DIR)/queue_rtl && mkdir -p $(BAD_DIR)/queue_rtl
+	@cp --parents $(RTL) $(BAD_DIR)/queue_rtl
+	@patch -s -d $(BAD_DIR)/queue_rtl -p1 <$(QUEUE_BREAK)
+	$(call own_expect_fail,queue-checks,$(BAD_DIR)/queue_checks.log,^FAIL queue-checks: write_group at, \
+	    $(MAKE) -s own-queue-checks OWN_DIR=$(BAD_DIR) RTL="$(addprefix $(BAD_DIR)/queue_rtl/,$(RTL))" \
+	    QUEUE_RUNS=+test=workload)
+
+own-test: own-test-collision own-test-queue-checks
 	@mkdir -p $(BAD_DIR)
 	@$(BREAK) chain $(OWN_NETLIST) $(BAD_DIR)/chain.v
 	$(call own_expect_fail,scan,$(BAD_DIR)/scan.out,^FAIL scan: chain, \
