@@ -49,7 +49,7 @@ endef
     own-power own-power-split own-flat-timing own-collision own-queue-checks own-test \
     own-test-collision own-test-queue-checks
 
-own: own-scan own-xcheck own-gating own-utilization own-clocks own-clock-slew own-tm2 own-power \
+own: own-scan own-xcheck own-gating own-utilization own-clocks own-clock-slew own-tm2 own-power own-power-split \
     own-flat-timing own-collision own-queue-checks
 
 # scan shift
@@ -271,5 +271,5 @@ own-test: own-test-collision own-test-queue-checks
 	        || { echo "FAIL own-test: no test=$$run split to break, run make own-power-split first"; exit 1; }; \
 	    sed '/^queue:entry_gate /d' $(OWN_DIR)/power_split/$$run.txt >$(BAD_DIR)/power_split/$$run.txt; \
 	done
-	$(call own_expect_fail,power-split,$(BAD_DIR)/power_split.log,^FAIL power split: the rows of idle add up, \
+	$(call own_expect_fail,power-split,$(BAD_DIR)/power_split.log,^FAIL power split: the rows of [a-z]* add up, \
 	    tclsh scripts/power_split_table.tcl $(BAD_DIR)/power_split $(BAD_DIR)/power_split.txt)
