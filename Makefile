@@ -95,7 +95,7 @@ all: synth $(FLOW_TARGETS) equiv chip-sources
 
 ci-flow: $(FLOW_CI_TARGETS) equiv
 
-ci: signoff-ci own-collision ci-flow early
+ci: signoff-ci own-collision own-reset ci-flow early
 
 clean:
 	rm -rf $(BUILD) build/signoff

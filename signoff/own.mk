@@ -46,10 +46,10 @@ define own_run
 endef
 
 .PHONY: own own-scan own-xcheck own-gating own-utilization own-clocks own-clock-slew own-tm2 \
-    own-power own-power-split own-flat-timing own-collision own-test own-test-collision
+    own-power own-power-split own-flat-timing own-collision own-reset own-test own-test-collision
 
 own: own-scan own-xcheck own-gating own-utilization own-clocks own-clock-slew own-tm2 own-power \
-    own-flat-timing own-collision
+    own-flat-timing own-collision own-reset
 
 # scan shift
 own-scan:
@@ -174,6 +174,22 @@ own-collision:
 	        || echo "FAIL collision: no verdict in $(OWN_DIR)/collision.log"; exit 1; }
 	@grep -h '^collision:' $(OWN_DIR)/collision.log >$(OWN_DIR)/collision.txt
 	@cat $(OWN_DIR)/collision.txt
+
+# core resets against the frame-start markers
+# Four-state run of the RTL through a power-up reset and a mid-stream reset with the core clock
+# stopped, and a mid-stream reset with it running. The bench checks records, drive words and
+# register read-back against the model, and reads every clock gate enable and the copy gates of
+# the frame control, which the sign-off's bench may not name.
+RESET_RUN = $(OWN_SIM) tools/gate_sim.sh $(1) gsp_reset_tb $(CELL_MODELS) $(2) model/gsp_ref_pkg.sv \
+    tb/gsp_reset_tb.sv
+
+own-reset:
+	$(call own_run,reset,$(OWN_DIR)/reset.log,$(call RESET_RUN,$(OWN_DIR)/reset.log,$(RTL)))
+	@grep -q '^RESET PASS' $(OWN_DIR)/reset.log \
+	    || { grep -h '^FAIL' $(OWN_DIR)/reset.log \
+	        || echo "FAIL reset: no verdict in $(OWN_DIR)/reset.log"; exit 1; }
+	@grep -h '^reset:' $(OWN_DIR)/reset.log >$(OWN_DIR)/reset.txt
+	@cat $(OWN_DIR)/reset.txt
 
 # bad inputs
 # Each check must fail on its broken input, with a FAIL line of the rule that the break concerns.
