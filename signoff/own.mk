@@ -46,7 +46,8 @@ define own_run
 endef
 
 .PHONY: own own-scan own-xcheck own-gating own-utilization own-clocks own-clock-slew own-tm2 \
-    own-power own-power-split own-flat-timing own-collision own-reset own-test own-test-collision
+    own-power own-power-split own-flat-timing own-collision own-reset own-test own-test-collision \
+    own-test-reset
 
 own: own-scan own-xcheck own-gating own-utilization own-clocks own-clock-slew own-tm2 own-power \
     own-flat-timing own-collision own-reset
@@ -211,7 +212,18 @@ own-test-collision:
 	$(call own_expect_fail,collision,$(BAD_DIR)/collision.log,^FAIL collision: no frame start met, \
 	    $(call COLLISION_RUN,$(BAD_DIR)/collision.log,$(shell cat tests/cases/own/collision_window.args)))
 
-own-test: own-test-collision
+# the frame-start markers without their reset, on a patched copy of the RTL
+MARKERS_DIR := $(BAD_DIR)/markers
+
+own-test-reset:
+	@rm -rf $(MARKERS_DIR)
+	@mkdir -p $(MARKERS_DIR)
+	@cp -r rtl $(MARKERS_DIR)/
+	@patch -s -p1 -d $(MARKERS_DIR) <tests/cases/own/frame_markers_unreset.patch
+	$(call own_expect_fail,reset,$(BAD_DIR)/reset.log,^FAIL reset: .*u_frame.u_copy_s[2-6]_gate, \
+	    $(call RESET_RUN,$(BAD_DIR)/reset.log,$(addprefix $(MARKERS_DIR)/,$(RTL))))
+
+own-test: own-test-collision own-test-reset
 	@mkdir -p $(BAD_DIR)
 	@$(BREAK) chain $(OWN_NETLIST) $(BAD_DIR)/chain.v
 	$(call own_expect_fail,scan,$(BAD_DIR)/scan.out,^FAIL scan: chain, \
