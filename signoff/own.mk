@@ -46,11 +46,11 @@ define own_run
 endef
 
 .PHONY: own own-scan own-xcheck own-gating own-utilization own-clocks own-clock-slew own-tm2 \
-    own-power own-power-split own-flat-timing own-collision own-queue-checks own-test \
-    own-test-collision own-test-queue-checks
+    own-power own-power-split own-flat-timing own-collision own-queue-checks own-reset own-test \
+    own-test-collision own-test-queue-checks own-test-reset
 
 own: own-scan own-xcheck own-gating own-utilization own-clocks own-clock-slew own-tm2 own-power own-power-split \
-    own-flat-timing own-collision own-queue-checks
+    own-flat-timing own-collision own-queue-checks own-reset
 
 # scan shift
 own-scan:
@@ -194,6 +194,22 @@ own-queue-checks:
 	done; \
 	tclsh scripts/queue_checks.tcl $(OWN_DIR)/queue_checks.txt $$logs
 
+# core resets against the frame-start markers
+# Four-state run of the RTL through a power-up reset and a mid-stream reset with the core clock
+# stopped, and a mid-stream reset with it running. The bench checks records, drive words and
+# register read-back against the model, and reads every clock gate enable and the copy gates of
+# the frame control, which the sign-off's bench may not name.
+RESET_RUN = $(OWN_SIM) tools/gate_sim.sh $(1) gsp_reset_tb $(CELL_MODELS) $(2) model/gsp_ref_pkg.sv \
+    tb/gsp_reset_tb.sv
+
+own-reset:
+	$(call own_run,reset,$(OWN_DIR)/reset.log,$(call RESET_RUN,$(OWN_DIR)/reset.log,$(RTL)))
+	@grep -q '^RESET PASS' $(OWN_DIR)/reset.log \
+	    || { grep -h '^FAIL' $(OWN_DIR)/reset.log \
+	        || echo "FAIL reset: no verdict in $(OWN_DIR)/reset.log"; exit 1; }
+	@grep -h '^reset:' $(OWN_DIR)/reset.log >$(OWN_DIR)/reset.txt
+	@cat $(OWN_DIR)/reset.txt
+
 # bad inputs
 # Each check must fail on its broken input, with a FAIL line of the rule that the break concerns.
 # The clock tree check takes the placed DEF, which never has a tree, and the final layout under
@@ -225,7 +241,18 @@ own-test-queue-checks:
 	    $(MAKE) -s own-queue-checks OWN_DIR=$(BAD_DIR) RTL="$(addprefix $(BAD_DIR)/queue_rtl/,$(RTL))" \
 	    QUEUE_RUNS=+test=workload)
 
-own-test: own-test-collision own-test-queue-checks
+# the frame-start markers without their reset, on a patched copy of the RTL
+MARKERS_DIR := $(BAD_DIR)/markers
+
+own-test-reset:
+	@rm -rf $(MARKERS_DIR)
+	@mkdir -p $(MARKERS_DIR)
+	@cp -r rtl $(MARKERS_DIR)/
+	@patch -s -p1 -d $(MARKERS_DIR) <tests/cases/own/frame_markers_unreset.patch
+	$(call own_expect_fail,reset,$(BAD_DIR)/reset.log,^FAIL reset: .*u_frame.u_copy_s[2-6]_gate, \
+	    $(call RESET_RUN,$(BAD_DIR)/reset.log,$(addprefix $(MARKERS_DIR)/,$(RTL))))
+
+own-test: own-test-collision own-test-queue-checks own-test-reset
 	@mkdir -p $(BAD_DIR)
 	@$(BREAK) chain $(OWN_NETLIST) $(BAD_DIR)/chain.v
 	$(call own_expect_fail,scan,$(BAD_DIR)/scan.out,^FAIL scan: chain, \
