@@ -4,11 +4,13 @@ Design review
 The plan was reviewed against the requirements before design work, and the
 cases below were worked through it. A second reading of the plan added the
 cases D1 to D5, and the power work added D6. The testbench's sign-off results
-added F1, a mutant that no run catches, and F2, two same-edge cases of the
-interface specification (Order where requests meet) that no run reached. The
+added F1 and F3, mutants that no run catches, and F2, two same-edge cases of
+the interface specification (Order where requests meet) that no run reached. The
 record queue, which replaced the record buffer and both record slices after
 RTL freeze, was reviewed in the same way against the requirements, the
-specification and the change, and added Q1 to Q7. Each row gives the failing
+specification and the change, and added Q1 to Q7. The grouped queue write of
+run 21, a power change after release 1.0, was reviewed in the same way and
+added G1 to G5. Each row gives the failing
 case, its severity, the fix now in the specification, and the testbench run or
 layout run that covers it. The testbench runs are named by their ``+test``
 value.
@@ -64,9 +66,9 @@ value.
                                                                    next commit
    D6    A ten-entry record buffer clocks and holds      minor     Eight entries, until the record queue replaced      every run, and a six-entry trial
          three entries that no beat can use                        the buffer. The queue has eleven (Q7)               that fails ten runs (run 10)
-   F1    A mutant that holds A_REN of lane 0's waveform  none      None needed, since no output can show it. The       the mutants check (29 of 30
-         macro at 1 survives every run. The macro then             macro output is loaded only by the stage 2 bank     caught, this one left) and
-         also reads during a host write and shows the              for an active beat and by the host capture          ``tables``
+   F1    A mutant that holds A_REN of lane 0's waveform  none      None needed, since no output can show it. The       the mutants check (28 of 30
+         macro at 1 survives every run. The macro then             macro output is loaded only by the stage 2 bank     caught in run 22, this one and
+         also reads during a host write and shows the              for an active beat and by the host capture          F3 left) and ``tables``
          written word                                              register after a read, and the bubble of a write
                                                                    is neither. A copy of the RTL with the change in
                                                                    all four lanes and an unchanged macro beside each
@@ -90,6 +92,17 @@ value.
                                                                    meetings, and no others, in ``settings``. Two RTL
                                                                    edits that let the write win at the same edge
                                                                    passed every other run and failed ``collision``
+   F3    A mutant that takes the reset from the          none      None needed, since no output can show it. A         the mutants check (28 of 30 caught
+         frame-start markers (``u_frame.first``)                   leftover marker can only copy the stage below,      in run 22, this one and F1 left)
+         survives every run. A marker left from before             which no real marker has reached, so it copies the  and ``make own-reset``, which
+         a reset sits ahead of every beat accepted                 reset value over the reset value, and the frame     fails on the mutant kept as its
+         after it and can open a copy gate of the frame            set loads only at the edge that moves it out of     bad input
+         control before the first frame start                      stage 1. A reset with the core clock running
+                                                                   clears the markers in seven edges. The reset run
+                                                                   checks records, drive words and register reads
+                                                                   through three resets and fails when a clock gate
+                                                                   enable is unknown or a copy gate opens before the
+                                                                   first frame start
    Q1    With the record queue partial load is still     serious   None in the RTL. The power section of the           ``own-power`` on the final layout
          48.4% of full load, and full load rose by 0.9             specification derives the floor: the queue write,   of run 16, listed as open
          mW, so part of the gain comes from the                    the output multiplexer and the port drivers draw
@@ -126,4 +139,31 @@ value.
                                                                    the count reaches eleven. A copy of the RTL whose
                                                                    input slice always shows space failed the bound in
                                                                    ``backpressure``, ``settings`` and ``core_reset``
+   G1    The grouped write cannot close the failure      serious   None in the design. The change is recorded as the   run 21, ``own-power`` and
+         that is its reason. Partial load is 45.9% of              fourth attempt with its measured figures, the       ``own-power-split`` on the final
+         full load on the final layout against 40%,                split of the Power section shows what limits it,    layout
+         because the queue entries, their clocks, the              and the own-power row keeps the new best figure
+         output multiplexer and the port buffers
+         already take 3.38 of the 4.83 mW of I + S that
+         the limit allows
+   G2    The groups, the write group register and the    serious   The Record queue section describes the groups and   this review, run 21
+         invariant that the entries rest on (the open              the register, the Power section gives the split,
+         group is the group of the write pointer) were             and the run record gives the measured figures of
+         in no document                                            every variant
+   G3    Nothing checks the group gating. A copy whose   minor     A bound checker holds the write group one-hot and   ``make own-queue-checks`` in every
+         group gates are always open passes every bench            equal to the write pointer's group, the closed      bench run, and its bad input
+         run, so only the power figure would show it               groups' data still and the written entry's D equal
+                                                                   to the record, and fails when an assertion never
+                                                                   fires
+   G4    In capture mode the write pointer and the       minor     None. Both registers are on the scan chains, so a   ``own-scan``, ``core_reset`` and
+         write group can hold values that are not                  pattern controls them, and the functional reset     ``both_resets``
+         one-hot or disagree, so entries can capture               restores both. This is neither a test escape nor a
+         zeros or the record together                              functional risk
+   G5    Worked and held: the queue filling under        none      Both registers load on one gated clock from the     ``backpressure``, ``core_reset``,
+         backpressure with the wrap from group 2 (three            same decode, so the invariant holds by induction    ``reg_reset``, ``both_resets``,
+         entries) to group 0, resets in mid-beat, table            from reset. The review also judged that the lane    ``tables``, ``settings``,
+         bubbles and frame flags at a group boundary,              root gate (0.05 mW saved at partial load, about     ``offset``, and
+         ``test_mode``, and the gate enables at the                0.4 mW added at full load) and the entries that     ``own-queue-checks``
+         first and last beat of a region (the change               hold their value were rightly dropped
+         alters no enable)
    ====  ==============================================  ========  ==================================================  ==================================

@@ -221,7 +221,13 @@ Each lane writes every record once, straight from ``rec_in_tdata`` and with
 the resting dwell count already applied, into an eleven-entry record queue,
 and the record stays in its entry until it leaves at the pins. Each entry has
 its own clock gate, whose enable is the handshake itself, and only the entry
-under the write pointer sees the port data. Three one-hot pointers move
+under the write pointer sees the port data. The entries stand in groups of four
+(entries 0 to 3, 4 to 7 and 8 to 10). The accepted record passes one gate a
+group, which opens only for the group that holds the write pointer, and each
+entry has its own gate behind its group's, so a record bit reaches three group
+gates and four entry gates rather than eleven entry gates. A one-hot register
+beside the write pointer names the open group and moves with it, so that the
+group gates open from a flop. Three one-hot pointers move
 through the queue in the order of acceptance. The write pointer moves on every
 accepted beat, the take pointer when the beat enters stage 1, and the output
 pointer when the record output handshake completes. The start unit reads the
@@ -379,9 +385,10 @@ registered write strobes. Only the synchronizers and a few control flops run
 free.
 
 Wide data is held still at the inputs of banks that cannot load. The record
-queue's write data reaches only the entry under the write pointer, the second
-entry of each slice sees its input only while the slice's head is held, and
-the waveform SRAM's pixel address is 0 in a cycle without a pixel read.
+queue's write data reach only the group and the entry under the write pointer,
+the second entry of each slice sees its input only while the slice's head is
+held, and the waveform SRAM's pixel address is 0 in a cycle without a pixel
+read.
 
 Power
 -----
@@ -409,14 +416,60 @@ S = P - I - A/4 from full load F and partial load P.
    run 11, record buffer         2.68    9.21    17.29   11.89    4.32    55.6%
    run 16, record queue          2.34    7.04    20.69   9.38     5.17    48.4%
    run 17, queue regions         1.93    5.84    19.74   7.76     4.93    46.2%
+   run 21, queue groups          1.72    5.76    19.33   7.48     4.83    45.9%
    ============================  ======  ======  ======  =======  ======  =======
 
-A streamed record cannot pass the block for less than one write of its 192
-bits into the queue, the output multiplexer and the port drivers. In run 17
-these draw 2.85, 1.15 and 0.16 mW at partial load, 4.16 mW together, which
-alone is more than A/4 less the idle power (3.00 mW). The record data of the bench
-change in about half their bits from beat to beat, so the limit is out of
-reach for such data whatever the rest of the block draws.
+``make own-power-split`` divides each run's standard-cell power by part of the
+design. Registers go by name, clock buffers by the gates and registers below
+them, and a cell of logic by the registers and ports that its outputs reach.
+On the final layout of run 21 the parts draw the following.
+
+.. table::
+
+   ================================  =======  =======  =======  =======
+   part                              I (mW)   S (mW)   A (mW)   I + S
+   ================================  =======  =======  =======  =======
+   queue entry registers             0.00     1.52     -0.18    1.52
+   queue entry and group gates       0.00     0.20     -0.03    0.20
+   queue write fan-out               0.00     0.68     -0.11    0.69
+   fan-out into unwritten entries    0.00     0.20     -0.02    0.20
+   queue entry clocks                0.08     0.34     0.00     0.42
+   output multiplexer                0.00     0.90     0.11     0.90
+   port buffers                      0.18     0.16     -0.08    0.34
+   always-on clock tree              1.15     0.00     0.00     1.15
+   lane pipeline                     0.12     0.60     19.27    0.72
+   beat control and pointers         0.10     0.82     0.25     0.92
+   shared logic                      0.00     0.34     0.07     0.34
+   register port and control         0.09     0.00     0.06     0.09
+   total                             1.72     5.76     19.33    7.48
+   ================================  =======  =======  =======  =======
+
+A negative A only means that the workload's records change in fewer bits from
+beat to beat than those of the partial run. The D pins of the entries that are
+not written never switch, because each entry has its own gate in front of
+them, so the D-pin energy of sg13g2_sdfrbpq_1 is paid by the written entry
+alone. What the other entries cost is the fan-out that carries each record bit
+towards them. Before the groups, each bit reached all eleven entry gates of
+its lane through about seven buffers, and that fan-out drew 1.02 mW at partial
+load on the layout of run 17. With the groups it draws 0.85 mW. Shared logic
+is mostly the take pointer's fan-out to the start unit's multiplexer and the
+output pointer's to the output multiplexer. The always-on tree is the part of
+the clock trees above the clock gates and at the SRAMs and the free-running
+flops.
+
+One write of a record into its entry, the entry's clock, the output
+multiplexer and the port buffers draw 3.38 mW of I + S. With A at 19.33 mW the
+limit allows I + S of 4.83 mW, which leaves 1.45 mW for the always-on tree,
+the write fan-out, the pointers and every other part, against 4.10 mW that
+they draw. The two candidates beside the groups were measured at the clock
+tree stage and not kept (run 21). A clock gate at the root of each lane's
+pipeline subtree saved 0.19 mW at idle and 0.05 mW at partial load, because the
+always-on tree still has to reach the SRAMs, the queue and the stage 1 gates in
+the same area, and its own subtree added about 0.4 mW at full load. Entry
+gates that hold the entry's value instead of clearing it saved 0.16 mW in the
+entry registers and cost more in the gates that replaced the NOR gates. The
+limit is therefore out of reach for the bench's record data with this
+architecture.
 
 Scan
 ----
@@ -436,8 +489,8 @@ Module plan
    module            contents
    ================  ==========================================================
    gsp               top: clock and reset wrappers, the units below, scan ports
-   gsp_stream_in     joined input slice, queue write and take pointers, bubble
-                     insertion
+   gsp_stream_in     joined input slice, queue write pointer, write group and
+                     take pointer, bubble insertion
    gsp_frame         beat control pipeline, coordinates, frame set and its
                      per-stage copies
    gsp_lane          one lane: the four units, record queue, result slots, two

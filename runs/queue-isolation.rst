@@ -110,3 +110,125 @@ clock tree stage's layout, their power fell by 15.8%, which is about 0.23 mW
 at partial load and 0.21 mW at full load for the 2,112 entry registers, and
 the entry gates' outputs switch half as often. The multiplexer cells that
 replace the NOR gates are larger, and their cost is not estimated.
+
+Variants at the clock tree stage
+--------------------------------
+
+Each variant ran through the flow to the clock tree stage and ``make
+own-power`` on that netlist with placement parasitics, beside release 1.0
+rebuilt the same way. The split of each run is in the build's
+``own/power_split`` folder.
+
+.. table::
+
+   ============================================  =======  =======  =======  =======
+   variant                                       idle     partial  full     ratio
+                                                 (mW)     (mW)     (mW)
+   ============================================  =======  =======  =======  =======
+   release 1.0                                   1.533    12.010   26.340   45.6%
+   groups with AND entry gates, root gates       1.252    11.814   26.463   44.6%
+   groups with NOR entry gates                   1.722    11.830   26.091   45.3%
+   the same with the gated port bus kept         1.339    11.613   25.637   45.3%
+   the same with root gates                      1.147    11.561   26.022   44.4%
+   the same with entries that hold their value   1.484    12.033   26.203   45.9%
+   the kept bus without sg13g2_buf_8 in trees    1.450    11.778   25.903   45.5%
+   ============================================  =======  =======  =======  =======
+
+The queue write (entry gates, fan-out and the share into unwritten entries)
+fell from 1.18 to 1.02 mW at partial load with the groups, 0.16 mW against the
+0.39 mW estimated. The buffers on the port bus went from about 650 to about 400
+sg13g2_buf_1 and the share into other entries' gates from 0.32 to 0.19 mW,
+but the handshake's AND gate now drives three group gates across the byte's
+region, and the group gates themselves draw 0.21 mW. AND gates as entry gates
+drew 0.11 mW more than NOR gates, so the group data are held inverted. Without
+the kept port bus, synthesis folded the handshake into the group gates, and the
+port bits, which the bench changes between beats, reached all three gates at
+idle (0.18 mW more in the port buffers there).
+
+The root gates did not pay. The always-on tree still has to reach the SRAMs,
+the queue, the stage 1 gates and the free-running flops in the same area, so
+it lost only about 0.1 mW, and the subtree below each root added buffers that
+switch whenever the root is open, always at full load. Against the same RTL
+without them they saved 0.19 mW at idle and 0.05 mW at partial load and added
+0.39 mW at full load, so their lower ratio came from the larger denominator.
+They were dropped. Entries that hold their value cut the entry registers from
+1.47 to 1.31 mW at partial load as estimated, but synthesis built each entry's
+multiplexer from a NAND and an OAI gate, 2,112 cells more, whose cost was
+larger than the gain. A clock tree without sg13g2_buf_8 took twice the
+buffers in the always-on tree and drew more. The groups with the kept port bus
+and NOR entry gates were taken on (commit 839d94f).
+
+Final layout and sign-off
+-------------------------
+
+The adopted RTL went through the whole flow to GDS (setup +0.447 ns and hold
++0.080 ns in the flow's own timing, nothing left for the ECO stage), and the
+whole sign-off ran on it. It failed only the comparison with the record of run
+18, because the new write group registers add six excepted endpoints (1,674
+against 1,668). Run 22 then ran the whole sign-off again with ``--record``,
+gave SIGNOFF PASS and wrote ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 81 s
+   PASS  mutants      2 of 2 items passed, 215 s
+           note: survivor 6 (all): rtl/gsp_sram_wave.sv:15: g_lane[0].u_lane.u_sram_wave.write stuck at 0 ...
+           note: survivor 10 (all): rtl/gsp_frame.sv:176: u_frame.first is never reset
+   PASS  lvs          11 of 11 items passed, 388 s
+   PASS  drc          3 of 3 items passed, 1015 s
+   FAIL  record       18 of 19 items passed, 0 s
+           fail excepted_endpoints: 1674, recorded as 1668 (within 0.02)
+   figures: ... synth_cells=24498 cell_area_um2=5.4302e+05 power_mw=70.917 setup_slack_ns=0.66343 hold_slack_ns=0.092846 ...
+   SIGNOFF FAIL gsp (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Run 22, with ``--record``:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 104 s
+   PASS  lvs          11 of 11 items passed, 462 s
+   PASS  drc          3 of 3 items passed, 1067 s
+   SIGNOFF PASS gsp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's own checks ran on the same layout (``make -k own``) and passed
+except the partial-load limit, and each failed on its bad input (``make
+own-test``).
+
+.. code-block:: text
+
+   PASS power: test=idle / test=workload standard-cell power is 6.4%, limit 15%
+   FAIL power: test=partial / test=workload standard-cell power is 45.9%, limit 40%
+   QUEUE CHECKS PASS: 12 runs, 0 violations, 0 bench failures, 0 antecedents that never fired
+
+.. table::
+
+   ==========================  ============  ============
+   figure                      release 1.0   run 21
+   ==========================  ============  ============
+   setup slack, slow (ns)      +0.528        +0.663
+   hold slack, fast (ns)       +0.098        +0.093
+   port skew (ns)              0.173         0.190
+   synthesized cells           24,174        24,498
+   placed cells                31,289        31,020
+   routed utilization          56.4%         56.2%
+   worst static drop           0.037%        0.036%
+   idle power (mW)             1.93          1.72
+   partial-load power (mW)     12.70         12.32
+   full-load power (mW)        27.50         26.82
+   partial / full              46.2%         45.9%
+   ==========================  ============  ============
+
+The synthesized netlist has 324 more cells, the 576 group gates and the three
+write group flops less logic that synthesis no longer needs on the port bus,
+and the placed layout 269 fewer, mostly buffers of that bus. Full load fell by
+0.68 mW, of which about 0.13 mW is the queue write and the rest lies in the
+lane pipeline and the clock trees, whose power moves by a few tenths of a mW
+between placements of the same logic (see the variants above). The limit is
+still missed. The split before and after is in the specification's Power
+section, and ``signoff/pending`` keeps the row with the figure of this run, the
+four attempts and what limits them.
+
+A second mutant now survives the sign-off's draw, which changed with the RTL:
+``u_frame.first`` without its reset. It is entered in the review table with
+the test that answers it. The picture ``queue-groups.png`` shows the final
+layout.

@@ -31,11 +31,14 @@ standard cells without filler, in um2.
    18   recorded-queue    whole sign-off, PASS        +0.528   0      +0.098   0         0      549,193
    19   release-1.0       make signoff, clean clone   +0.528   0      +0.098   0         0      549,193
    20   release-1.0       release sign-off, PASS      +0.528   0      +0.098   0         0      549,193
+   21   queue-isolation   whole sign-off, FAIL        +0.663   0      +0.093   0         0      543,021
+   22   queue-isolation   whole sign-off, PASS        +0.663   0      +0.093   0         0      543,021
    ===  ================  ==========================  =======  =====  =======  ========  =====  =======
 
 Runs 1 to 5, 8, 10, 11 and 17 give the flow's own timing, on placement estimates before
-routing and on its own extraction after it. Runs 6, 7, 9, 12, 13, 15, 16 and 18 to 20 give the
-sign-off's timing, run 15 from its slack, electrical, clocks and sdc checks alone.
+routing and on its own extraction after it. Runs 6, 7, 9, 12, 13, 15, 16 and 18 to 22 give the
+sign-off's timing, run 15 from its slack, electrical, clocks and sdc checks alone. Run 21
+failed only the comparison with the record of run 18, and run 22 recorded its figures.
 Run 14 checks the static drop alone on the layout of runs 11 to 13, fed at the
 crossings of the chip grid given in the integration notes.
 The overflow of run 7 counts the gcell edges that its global route left
@@ -43,12 +46,13 @@ over their adjusted capacity. The RTL changed while these runs were made, so
 runs 1 to 6 are built from a synthesized netlist of 20,454 cells, run 7 from
 one of 20,399 cells, runs 8 to 15 from one of 21,890 cells and run 16 from one
 of 24,182 cells, with the record queue, and runs 17 to 20 from the same netlist.
-``signoff.csv`` holds the main figures of run 18, written by the sign-off
-command's ``--record``.
+Runs 21 and 22 are built from one of 24,498 cells, with the queue's write
+groups. ``signoff.csv`` holds the main figures of run 22, written by the
+sign-off command's ``--record``.
 
 The pictures ``sram-clock-lift.png``, ``first-route.png``,
-``eco-hold-margin.png``, ``route-congestion.png``, ``rtl-freeze.png`` and
-``queue-placement.png`` show the layouts of runs 2, 3, 4, 8, 11 and 17 (the
-layout of run 18). They are drawn from each run's DEF by ``flow/picture.tcl`` and
+``eco-hold-margin.png``, ``route-congestion.png``, ``rtl-freeze.png``,
+``queue-placement.png`` and ``queue-groups.png`` show the layouts of runs 2, 3,
+4, 8, 11, 17 (the layout of run 18) and 21 (the layout of run 22). They are drawn from each run's DEF by ``flow/picture.tcl`` and
 scaled to 1000 pixels wide with 64 colours by ImageMagick (``convert -resize
 1000x -colors 64``).

@@ -3,16 +3,16 @@ gsp,bench_activity_end_ns,406982
 gsp,bench_activity_start_ns,371281
 gsp,bench_latency_cycles,9
 gsp,bench_mpix_per_s,460.03
-gsp,cell_area_um2,549193
+gsp,cell_area_um2,543021
 gsp,core_area_um2,2.19811e+06
 gsp,die_area_um2,2.26473e+06
-gsp,excepted_endpoints,1668
+gsp,excepted_endpoints,1674
 gsp,exceptions,18
-gsp,hold_slack_ns,0.09774
+gsp,hold_slack_ns,0.092846
 gsp,max_delays_ns,68.695
 gsp,period_ns,8.695
-gsp,power_mw,71.5969
-gsp,setup_slack_ns,0.527503
-gsp,synth_cells,24174
-gsp,timed_endpoints,26652
-gsp,wire_length_um,2.14193e+06
+gsp,power_mw,70.9167
+gsp,setup_slack_ns,0.663435
+gsp,synth_cells,24498
+gsp,timed_endpoints,26673
+gsp,wire_length_um,2.10523e+06
