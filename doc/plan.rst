@@ -430,7 +430,7 @@ On the final layout of run 21 the parts draw the following.
    part                              I (mW)   S (mW)   A (mW)   I + S
    ================================  =======  =======  =======  =======
    queue entry registers             0.00     1.52     -0.18    1.52
-   queue entry and group gates       0.00     0.20     -0.03    0.20
+   queue entry gates                 0.00     0.20     -0.03    0.20
    queue write fan-out               0.00     0.68     -0.11    0.69
    fan-out into unwritten entries    0.00     0.20     -0.02    0.20
    queue entry clocks                0.08     0.34     0.00     0.42
@@ -450,8 +450,9 @@ not written never switch, because each entry has its own gate in front of
 them, so the D-pin energy of sg13g2_sdfrbpq_1 is paid by the written entry
 alone. What the other entries cost is the fan-out that carries each record bit
 towards them. Before the groups, each bit reached all eleven entry gates of
-its lane through about seven buffers, and that fan-out drew 1.02 mW at partial
-load on the layout of run 17. With the groups it draws 0.85 mW. Shared logic
+its lane through three or four buffers, and that fan-out drew 1.02 mW at
+partial load on the layout of run 17. With the groups, whose gates count with
+the fan-out, it draws 0.85 mW. Shared logic
 is mostly the take pointer's fan-out to the start unit's multiplexer and the
 output pointer's to the output multiplexer. The always-on tree is the part of
 the clock trees above the clock gates and at the SRAMs and the free-running
