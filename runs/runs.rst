@@ -33,12 +33,15 @@ standard cells without filler, in um2.
    20   release-1.0       release sign-off, PASS      +0.528   0      +0.098   0         0      549,193
    21   queue-isolation   whole sign-off, FAIL        +0.663   0      +0.093   0         0      543,021
    22   queue-isolation   whole sign-off, PASS        +0.663   0      +0.093   0         0      543,021
+   23   release-1.1       make signoff, clean clone   +0.663   0      +0.093   0         0      543,021
+   24   release-1.1       release sign-off, PASS      +0.663   0      +0.093   0         0      543,021
    ===  ================  ==========================  =======  =====  =======  ========  =====  =======
 
 Runs 1 to 5, 8, 10, 11 and 17 give the flow's own timing, on placement estimates before
-routing and on its own extraction after it. Runs 6, 7, 9, 12, 13, 15, 16 and 18 to 22 give the
+routing and on its own extraction after it. Runs 6, 7, 9, 12, 13, 15, 16 and 18 to 24 give the
 sign-off's timing, run 15 from its slack, electrical, clocks and sdc checks alone. Run 21
-failed only the comparison with the record of run 18, and run 22 recorded its figures.
+failed only the comparison with the record of run 18, and run 22 recorded its figures. Runs 23
+and 24 are the release runs of release 1.1.
 Run 14 checks the static drop alone on the layout of runs 11 to 13, fed at the
 crossings of the chip grid given in the integration notes.
 The overflow of run 7 counts the gcell edges that its global route left
@@ -46,7 +49,7 @@ over their adjusted capacity. The RTL changed while these runs were made, so
 runs 1 to 6 are built from a synthesized netlist of 20,454 cells, run 7 from
 one of 20,399 cells, runs 8 to 15 from one of 21,890 cells and run 16 from one
 of 24,182 cells, with the record queue, and runs 17 to 20 from the same netlist.
-Runs 21 and 22 are built from one of 24,498 cells, with the queue's write
+Runs 21 to 24 are built from one of 24,498 cells, with the queue's write
 groups. ``signoff.csv`` holds the main figures of run 22, written by the
 sign-off command's ``--record``.
 

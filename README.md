@@ -18,7 +18,8 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 Figures come from the whole sign-off run 22 on the layout of run 21, which also wrote
 `runs/signoff.csv` ([runs/queue-isolation.rst](runs/queue-isolation.rst)), and from the project's
-own checks (`make own`) on the same layout. Timing is at the slow corner (1.08 V, 125 C) with 5%
+own checks (`make own`) on the same layout. The release run 23 of commit f9b7049 gave the same
+figures. Timing is at the slow corner (1.08 V, 125 C) with 5%
 OCV derates and extracted parasitics, and hold also at the typical and fast corners.
 
 | target | specification | result | source |
@@ -60,7 +61,10 @@ SRAM power rests on the SRAMs' Liberty alone. All figures are estimates.
 
 ## Status
 
-This commit is release 1.1, a power recovery after release 1.0 (commit 365a9de). The record
+Release 1.1 is commit f9b7049, a power recovery after release 1.0 (commit 365a9de). `make signoff`
+on a clean clone of it (run 23) rebuilt every result and gave every figure above, and `signoff run
+signoff/gsp.toml --release` on that build (run 24) gave SIGNOFF PASS
+([runs/release-1.1.rst](runs/release-1.1.rst)). Commits after it add only these records. The record
 queue's entries now stand in groups of four, so a record bit reaches three group gates and the
 open group's four entry gates instead of all eleven entry gates of its lane. Partial load fell
 from 46.2% to 45.9% of full load. The function, the interface, the outline and every other
