@@ -64,7 +64,7 @@ SRAM power rests on the SRAMs' Liberty alone. All figures are estimates.
 Release 1.1 is commit f9b7049, a power recovery after release 1.0 (commit 365a9de). `make signoff`
 on a clean clone of it (run 23) rebuilt every result and gave every figure above, and `signoff run
 signoff/gsp.toml --release` on that build (run 24) gave SIGNOFF PASS
-([runs/release-1.1.rst](runs/release-1.1.rst)). Commits after it add only these records. The record
+([runs/release-1.1.rst](runs/release-1.1.rst)). Commits after it add only these records and the README lines that name them. The record
 queue's entries now stand in groups of four, so a record bit reaches three group gates and the
 open group's four entry gates instead of all eleven entry gates of its lane. Partial load fell
 from 46.2% to 45.9% of full load. The function, the interface, the outline and every other
