@@ -105,33 +105,67 @@ write. An unmapped address is acknowledged, ignores a write and reads 0.
 
 .. table::
 
-   =============  ==========  ======  =========================================
-   address        name        access  contents
-   =============  ==========  ======  =========================================
-   0x0000         ID          R       0x47535001
-   0x0001         COMMIT      RW      bit 0: commit pending. Writing 1 sets it
-                                      and writing 0 clears it
-   0x0002         CONTROL     RW      bit 0 arm, bit 1 force (staging)
-   0x0003         REGION_X    RW      11:0 x_first, 27:16 x_last (staging)
-   0x0004         REGION_Y    RW      11:0 y_first, 27:16 y_last (staging)
-   0x0005         WEIGHT      RW      7:0 temperature weight w (staging)
-   0x0006         LEAK        RW      7:0 leak coefficient k (staging)
-   0x0007         STEP        RW      signed steps: 7:0 hold, 15:8 +15 V,
-                                      23:16 -15 V, 31:24 end (staging)
-   0x1000-0x17FF  WAVE        RW      waveform table. Bits 8:0 are the word.
-                                      Bits 10:9 name the lane of a read and
-                                      are ignored by a write, which goes to
-                                      all lanes
-   0x2000-0x27FF  MODEL       RW      model table. Bits 8:1 are the word and
-                                      bit 0 the half (0 for bits 31:0, band 0;
-                                      1 for bits 63:32, band 1). Bits 10:9
-                                      name the lane of a read and are ignored
-                                      by a write, which goes to all lanes
-   =============  ==========  ======  =========================================
+   =============  ============  ======  =========================================
+   address        name          access  contents
+   =============  ============  ======  =========================================
+   0x0000         ID            R       0x47535002 (0x47535001 before release
+                                        1.2)
+   0x0001         COMMIT        RW      bit 0: commit pending. Writing 1 sets it
+                                        and writing 0 clears it
+   0x0002         CONTROL       RW      bit 0 arm, bit 1 force (staging)
+   0x0003         REGION_X      RW      11:0 x_first, 27:16 x_last (staging)
+   0x0004         REGION_Y      RW      11:0 y_first, 27:16 y_last (staging)
+   0x0005         WEIGHT        RW      7:0 temperature weight w (staging)
+   0x0006         LEAK          RW      7:0 leak coefficient k (staging)
+   0x0007         STEP          RW      signed steps: 7:0 hold, 15:8 +15 V,
+                                        23:16 -15 V, 31:24 end (staging)
+   0x0008         FRAME_STATUS  R       21:0 active records of the frame, 31:24
+                                        frame number (from release 1.2)
+   0x1000-0x17FF  WAVE          RW      waveform table. Bits 8:0 are the word.
+                                        Bits 10:9 name the lane of a read and
+                                        are ignored by a write, which goes to
+                                        all lanes
+   0x2000-0x27FF  MODEL         RW      model table. Bits 8:1 are the word and
+                                        bit 0 the half (0 for bits 31:0, band 0;
+                                        1 for bits 63:32, band 1). Bits 10:9
+                                        name the lane of a read and are ignored
+                                        by a write, which goes to all lanes
+   =============  ============  ======  =========================================
 
 Staging registers read back their staged values, not the frame set. A write to
 any staging register (CONTROL to STEP) clears commit. All registers are 0
 after a core reset. Tables keep their contents through both resets.
+
+FRAME_STATUS is read-only, and a write to it is acknowledged and ignored. It
+counts the output record beats handed out, that is the beats of an edge where
+``rec_out_tvalid`` and ``rec_out_tready`` are both 1.
+
+.. table::
+
+   =====  ============  ===========================================================
+   bits   field         contents
+   =====  ============  ===========================================================
+   21:0   active        records with the active flag A (bit 39 of a record) at 1 in
+                        the beats handed out since the last beat handed out with
+                        ``rec_out_tuser`` at 1, that beat included. It holds at
+                        0x3FFFFF once it gets there
+   23:22                read 0
+   31:24  frame         beats handed out with ``rec_out_tuser`` at 1 since the core
+                        reset, modulo 256
+   =====  ============  ===========================================================
+
+A beat handed out with ``rec_out_tuser`` at 1 loads the active field with its
+own count of active records, from 0 to 4, and adds one to the frame field. Any
+other beat handed out adds its count to the active field. Before the first such
+beat after a core reset, the active field counts from 0.
+
+The handshake is registered before it is counted, so FRAME_STATUS takes a beat
+two core cycles after the edge that hands it out. A read samples the register
+at the fourth ``core_clk`` edge after the first edge that samples ``reg_req``
+at 1, the edge at which a write would take effect. The value read counts every
+beat handed out at least two edges before that edge, and no later one. The host reads FRAME_STATUS once its DMA reports a frame written back. The
+active field then gives the active records of that frame, and 0 means that
+every pixel's update has ended.
 
 Order where requests meet
 -------------------------
@@ -155,6 +189,16 @@ Order where requests meet
    both outputs stall in one cycle                  The pipeline stops once either slice holds two words and
                                                     resumes when both hold at most one
    ``rec_out_tready`` and ``drv_ready`` order       Free. Each output's words keep the order of the input beats
+   FRAME_STATUS read at the edge where a beat is    The read returns the value without that beat. The edge is
+   counted                                          the one after the beat's handshake
+   FRAME_STATUS read at the edge where a beat with  The read returns the previous frame, with its whole active
+   ``rec_out_tuser`` at 1 restarts the count        count and its frame number
+   FRAME_STATUS read during an output stall         The read returns the beats handed out before the stall. The
+                                                    stalled beat counts only once it is handed out
+   FRAME_STATUS read in the first cycle after a     Both fields read 0
+   core reset, alone or with a register-port reset
+   FRAME_STATUS read in the first cycle after a     Both fields keep their count, and the beats handed out
+   register-port reset alone                        during the reset are included
    ===============================================  =========================================================
 
 Resets
@@ -165,8 +209,8 @@ and release after two edges of the reset's own clock. In test mode the reset
 pins reach the flops directly.
 
 A core reset alone clears the pipeline, the output slices, the frame set, the
-staging registers, commit and the coordinates. Beats accepted before it are
-lost, and the DMA must restart the frame. While ``core_rst_n`` is low and for
+staging registers, commit, the coordinates and FRAME_STATUS. Beats accepted
+before it are lost, and the DMA must restart the frame. While ``core_rst_n`` is low and for
 two core cycles after it rises, ``rec_in_tready``, ``tgt_tready``,
 ``rec_out_tvalid`` and ``drv_valid`` are 0. The register side takes no new
 request while it sees the core in reset. A request that was in progress when
@@ -175,7 +219,7 @@ acknowledged, so the host needs no retry. A read caught this way returns the
 register's value after the reset.
 
 A register-port reset alone lowers ``reg_ack`` at once and leaves the core
-running. An access that the core had not issued when it saw the request fall
+running, FRAME_STATUS included. An access that the core had not issued when it saw the request fall
 is dropped, and one that it had issued completes in the tables but is not
 acknowledged. ``reg_rdata`` has no reset and holds its last value. After the
 reset ends the host may start a new access at once.

@@ -297,6 +297,33 @@ fixed two core cycles after issue. When the synchronized request falls before
 the access is issued (a bubble can wait while the outputs stall), the core
 drops the access and the bubble passes on empty.
 
+Frame status
+------------
+
+From release 1.2 the register FRAME_STATUS tells the host how many records of
+the last frame were still active, so that the controller can stop refreshing
+the panel once a frame has written back no active record. The interface
+specification gives its fields and timing.
+
+The unit ``gsp_frame_status`` sits beside the output slice. At every edge at
+which ``rec_out_tvalid`` is 1, or was 1 with a handshake at the edge before, it
+registers the handshake (``rec_out_tvalid`` and ``rec_out_tready``), ``tuser``
+and the active flag of each lane's record at the pins. ``rec_out_tready`` has a
+3.5 ns input budget, so it meets only this register and one AND gate ahead of
+it, and the count is formed from the registered copy. At the next edge a
+registered handshake adds the number of active records, 0 to 4, to the 22-bit
+active count, which holds at its top, or restarts the count with that number
+and adds one to the 8-bit frame count when the beat carried ``tuser``. The
+register file reads both counts through the read multiplexer at address 0x0008,
+and ID reads 0x47535002.
+
+The unit has 36 flops behind two clock gates. The sample gate is enabled while
+``rec_out_tvalid`` or the registered handshake is 1, and the count gate only
+with the registered handshake. Both counts take the core reset and are
+unaffected by the register-port reset. The release 1.1 RTL is unchanged, and the
+unit, the ID and the read multiplexer input are a patch that the ECO stage
+applies to the routed database.
+
 Memories
 --------
 
@@ -502,6 +529,7 @@ Module plan
    gsp_charge        leak product and charge sum
    gsp_stream_out    record output count, queue output pointer, result slot
                      selects, drive output slice, advance
+   gsp_frame_status  frame status counts (from release 1.2, applied as an ECO)
    gsp_host_port     register side of the bridge
    gsp_regs          core side of the bridge, register file, table sequencer
    gsp_sram_wave     waveform macro wrapper
