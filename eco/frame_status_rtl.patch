@@ -59,7 +59,7 @@ diff -ruN a/rtl/gsp.sv b/rtl/gsp.sv
 diff -ruN a/rtl/gsp_frame_status.sv b/rtl/gsp_frame_status.sv
 --- a/rtl/gsp_frame_status.sv
 +++ b/rtl/gsp_frame_status.sv
-@@ -0,0 +1,89 @@
+@@ -0,0 +1,93 @@
 +module gsp_frame_status #(
 +  parameter int LANES = 4
 +) (
@@ -84,6 +84,7 @@ diff -ruN a/rtl/gsp_frame_status.sv b/rtl/gsp_frame_status.sv
 +  localparam logic [21:0] COUNT_TOP = '1;
 +
 +  logic             handed;
++  logic             count_load;
 +  logic             handed_first;
 +  logic [LANES-1:0] handed_active;
 +  logic [2:0]       beat_active;
@@ -127,9 +128,12 @@ diff -ruN a/rtl/gsp_frame_status.sv b/rtl/gsp_frame_status.sv
 +  assign count_sum = {1'b0, active_count} + 23'(beat_active);
 +  assign count_next = count_sum[22] ? COUNT_TOP : count_sum[21:0];
 +
++  // a beat of resting records changes nothing but a frame start
++  assign count_load = handed & (handed_first | (|handed_active));
++
 +  gsp_clock_gate u_count_gate (
 +    .clk       (clk),
-+    .enable    (resetting | handed),
++    .enable    (resetting | count_load),
 +    .scan_en   (scan_en),
 +    .gated_clk (count_clk)
 +  );

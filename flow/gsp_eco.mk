@@ -42,3 +42,54 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 .PHONY: eco-signoff-ci
 eco-signoff-ci: $(ECO_DESIGN)
 	signoff run signoff/gsp_eco.toml --only lock,design,bench --out build/signoff/eco_ci
+
+# ECO stage on the routed database of gsp
+# The cones of the new registers and of the read data register, whose input function changes, are
+# copied from the patched synthesis into the routed database.
+ECO_CHANGED := u_regs\.core_rdata
+ECO_PATCH_DIR := $(ECO_BUILD)/patch
+
+$(ECO_PATCH_DIR)/inputs.sha256: $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) $(ECO_DIR)/gsp.odb $(ECO_DIR)/gsp.spef \
+        $(SYNTH_SDC) $(BACK_COMMON) scripts/eco_cones.py flow/eco_patch.tcl flow/eco_settings.tcl FORCE
+	$(content_stamp)
+
+$(ECO_PATCH_DIR)/gsp.odb $(ECO_PATCH_DIR)/gsp.def &: $(ECO_PATCH_DIR)/inputs.sha256
+	python3 scripts/eco_cones.py $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) $(ECO_PATCH_DIR)/cones.txt \
+	    '$(ECO_CHANGED)' $(filter %.lef,$(KIT_LEFS)) >$(ECO_PATCH_DIR)/cones.log
+	$(call layout_step,flow/eco_patch.tcl,$(ECO_PATCH_DIR)/patch.log, \
+	    PATCH=$(ECO_PATCH_DIR)/cones.txt SDC=$(SYNTH_SDC) INPUT_DB=$(ECO_DIR)/gsp.odb \
+	    INPUT_SPEF=$(ECO_DIR)/gsp.spef OUTPUT_DB=$(ECO_PATCH_DIR)/gsp.odb)
+	cat $(ECO_PATCH_DIR)/eco.txt
+
+# filler, final views and GDS, by the flow's own finishing script
+$(ECO_LAYOUT_DIR)/inputs.sha256: $(ECO_PATCH_DIR)/gsp.odb $(SYNTH_SDC) $(BACK_COMMON) flow/finish.tcl \
+        flow/merge_gds.py flow/eco_chains.tcl $(PLACE_DIR)/chains.txt FORCE
+	$(content_stamp)
+
+$(ECO_LAYOUT_DIR)/gsp.odb $(ECO_LAYOUT_DIR)/gsp.def $(ECO_LAYOUT_DIR)/gsp.v $(ECO_LAYOUT_DIR)/gsp.gds \
+        $(ECO_LAYOUT_DIR)/chains.txt &: $(ECO_LAYOUT_DIR)/inputs.sha256
+	$(call layout_step,flow/finish.tcl,$(ECO_LAYOUT_DIR)/finish.log, \
+	    SDC=$(SYNTH_SDC) INPUT_DB=$(ECO_PATCH_DIR)/gsp.odb OUTPUT_DB=$(ECO_LAYOUT_DIR)/gsp.odb)
+	$(call layout_step,flow/eco_chains.tcl,$(ECO_LAYOUT_DIR)/chains.log, \
+	    INPUT_DB=$(ECO_LAYOUT_DIR)/gsp.odb CHAINS=$(PLACE_DIR)/chains.txt OUTPUT=$(ECO_LAYOUT_DIR)/chains.txt)
+	head -n 4 $(ECO_LAYOUT_DIR)/timing.txt
+	cat $(ECO_LAYOUT_DIR)/chains.txt
+
+$(ECO_LAYOUT_DIR)/gsp.png: $(ECO_LAYOUT_DIR)/gsp.def flow/picture.tcl flow/settings.tcl
+	$(call layout_picture,$<,$@,$(ECO_LAYOUT_DIR)/picture.log)
+
+.PHONY: eco-layout
+eco-layout: $(ECO_LAYOUT_DIR)/gsp.gds $(ECO_LAYOUT_DIR)/gsp.png
+
+# The frozen table's lists follow the ECO's result, so the committed file is written again whenever
+# the final DEF changes.
+ECO_FROZEN := signoff/gsp_eco_frozen.toml
+
+$(ECO_FROZEN): scripts/eco_frozen.py $(ECO_DIR)/gsp.def $(ECO_LAYOUT_DIR)/gsp.def
+	python3 scripts/eco_frozen.py $(ECO_DIR)/gsp.def $(ECO_LAYOUT_DIR)/gsp.def $@
+
+.PHONY: eco-frozen eco-signoff-run
+eco-frozen: $(ECO_FROZEN)
+
+eco-signoff-run: eco-layout eco-synth $(ECO_FROZEN) chip-sources
+	signoff run signoff/gsp_eco.toml --out build/signoff/gsp_eco

@@ -14,6 +14,7 @@ Output lines, one a cell or a pin:
     drive NET INSTANCE PIN        the net of the patch is the existing net at that output pin
     port NET PORT                 the net of the patch is the existing net behind that port
     input INSTANCE PIN NET        reconnect an input pin of a changed cell to a net of the patch
+    tied INSTANCE PIN MASTER      an input pin of a changed cell that stays on its tie cell
 """
 
 import re
@@ -124,10 +125,14 @@ def main():
     added = set(new_cells)
     boundary = {}
     stack = []
+    ties = ("sg13g2_tiehi", "sg13g2_tielo")
     for cell in new_cells + changed:
         for pin, net in cells[cell]["pins"].items():
-            if direction(cell, pin) == "INPUT":
-                stack.append(net)
+            if direction(cell, pin) != "INPUT":
+                continue
+            if cell in changed and net in drivers and cells[drivers[net][0]]["master"] in ties:
+                continue
+            stack.append(net)
     seen = set()
     while stack:
         net = stack.pop()
@@ -174,12 +179,19 @@ def main():
         for pin, net in sorted(cells[cell]["pins"].items()):
             lines.append(f"pin {{{target}}} {pin} {{{patch_net(net)}}}")
             used.add(net)
+    # A changed cell's pin that is tied, or driven by a kept cell, keeps its net in the database.
     for cell in sorted(changed):
         for pin, net in sorted(cells[cell]["pins"].items()):
-            if direction(cell, pin) == "INPUT" and not (net in boundary and boundary[net][0] == "drive"
-                                                        and kept(boundary[net][1])):
-                lines.append(f"input {{{cell}}} {pin} {{{patch_net(net)}}}")
-                used.add(net)
+            if direction(cell, pin) != "INPUT":
+                continue
+            if net in boundary and boundary[net][0] == "drive" and kept(boundary[net][1]):
+                continue
+            source = cells[drivers[net][0]]["master"] if net in drivers else ""
+            if source in ties:
+                lines.append(f"tied {{{cell}}} {pin} {source}")
+                continue
+            lines.append(f"input {{{cell}}} {pin} {{{patch_net(net)}}}")
+            used.add(net)
     for net in sorted(used):
         if net in boundary:
             entry = boundary[net]

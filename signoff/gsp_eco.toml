@@ -1,6 +1,8 @@
 # Release 1.2: the frame status register, a functional ECO on the routed database of gsp. The design
-# file is the patched copy that make writes, with its own RTL, bench and model.
-include = ["signoff/gsp_eco.limits.toml", "signoff/chip_grid_sources.toml"]
+# file is the patched copy that make writes, with its own RTL, bench and model. The [frozen] table,
+# with its list of removed cells and added clock tree cells, is written by make from the ECO's
+# start and final DEF.
+include = ["signoff/gsp_eco.limits.toml", "signoff/chip_grid_sources.toml", "signoff/gsp_eco_frozen.toml"]
 design = "build/gsp_eco/design.json"
 
 [files]
@@ -72,3 +74,17 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 workload = "test=workload"
 from_ns = "activity_start_ns"
 to_ns = "activity_end_ns"
+
+
+# the ECO's own bounds, twice the estimate of the run record made from the patched synthesis
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 950
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1528
