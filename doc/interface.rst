@@ -92,9 +92,10 @@ writes included, is self-contained and has no side effect beyond its written
 value, so an access carried out twice leaves the same state.
 
 A register write takes effect at the fourth ``core_clk`` edge after the first
-``core_clk`` edge that samples ``reg_req`` at 1. Two edges carry the request
-through its synchronizer, one copies address and data, and the fourth writes
-the register. Because the clocks are unrelated, the edge that first samples
+``core_clk`` edge that samples ``reg_req`` at 1. That edge and the next carry
+the request through its synchronizer, the third copies address and data, the
+fourth decodes the access, and the fifth writes the register. A register read
+samples the register at the same fifth edge. Because the clocks are unrelated, the edge that first samples
 the request can move by one edge either way from one access to the next.
 
 Register map
@@ -159,13 +160,20 @@ own count of active records, from 0 to 4, and adds one to the frame field. Any
 other beat handed out adds its count to the active field. Before the first such
 beat after a core reset, the active field counts from 0.
 
-The handshake is registered before it is counted, so FRAME_STATUS takes a beat
-two core cycles after the edge that hands it out. A read samples the register
-at the fourth ``core_clk`` edge after the first edge that samples ``reg_req``
-at 1, the edge at which a write would take effect. The value read counts every
-beat handed out at least two edges before that edge, and no later one. The host reads FRAME_STATUS once its DMA reports a frame written back. The
-active field then gives the active records of that frame, and 0 means that
-every pixel's update has ended.
+The handshake is registered before it is counted. A beat handed out at one
+edge is added to FRAME_STATUS at the next edge, so a read sees it from the
+second edge after its handshake on. A read samples the register at the edge at
+which a write to a register would take effect, and the value read counts every
+beat handed out at least two edges before that edge and no later one.
+
+The host reads FRAME_STATUS once its DMA reports a frame written back, and
+compares the frame field with the number of frames that it has streamed since
+the core reset. Where they agree, the active field gives the active records of
+that frame, and 0 means that every pixel's update has ended. Where the next
+frame's first beat has already been handed out, the frame field is one higher
+and the active field holds only the part of the next frame handed out so far,
+so the count of the frame just written back is lost. A host that needs the
+count of every frame therefore starts the next frame only after its read.
 
 Order where requests meet
 -------------------------
@@ -195,10 +203,10 @@ Order where requests meet
    ``rec_out_tuser`` at 1 restarts the count        count and its frame number
    FRAME_STATUS read during an output stall         The read returns the beats handed out before the stall. The
                                                     stalled beat counts only once it is handed out
-   FRAME_STATUS read in the first cycle after a     Both fields read 0
-   core reset, alone or with a register-port reset
-   FRAME_STATUS read in the first cycle after a     Both fields keep their count, and the beats handed out
-   register-port reset alone                        during the reset are included
+   FRAME_STATUS read after a core reset, alone or   Both fields read 0 until the first beat handed out after
+   with a register-port reset                       the reset is counted, and then follow the counting rule
+   FRAME_STATUS read after a register-port reset    Both fields keep their count, and the beats handed out
+   alone                                            during the reset are included
    ===============================================  =========================================================
 
 Resets

@@ -318,8 +318,11 @@ register file reads both counts through the read multiplexer at address 0x0008,
 and ID reads 0x47535002.
 
 The unit has 36 flops behind two clock gates. The sample gate is enabled while
-``rec_out_tvalid`` or the registered handshake is 1, and the count gate only
-with the registered handshake. Both counts take the core reset and are
+``rec_out_tvalid`` or the registered handshake is 1. The count gate is enabled
+only by a registered handshake whose beat carries ``tuser`` or an active
+record, since a beat of resting records leaves both counts as they are. The
+sample gate does not take ``rec_out_tready``, which would bring the late input
+onto a clock gate enable. Both counts take the core reset and are
 unaffected by the register-port reset. The release 1.1 RTL is unchanged, and the
 unit, the ID and the read multiplexer input are a patch that the ECO stage
 applies to the routed database.
