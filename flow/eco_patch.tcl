@@ -35,6 +35,11 @@ proc loads {net} {
     return $pins
 }
 
+# The database keeps the netlist's escaped brackets in cell and net names, so added names get them too.
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 proc real_loads {net} {
     global antenna_diode
     set pins {}
@@ -161,7 +166,7 @@ foreach line $lines {
     if {[$block findInst $name] ne "NULL"} {
         error "patch: the database already has a cell $name"
     }
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    set inst [odb::dbInst_create $block [$db findMaster $master] [db_name $name]]
     lappend added $inst
     if {$scan} {
         lappend new_flops $inst
@@ -175,7 +180,7 @@ proc patch_net {name} {
     }
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block [db_name $name]]
     }
     return $net
 }

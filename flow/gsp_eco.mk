@@ -93,3 +93,51 @@ eco-frozen: $(ECO_FROZEN)
 
 eco-signoff-run: eco-layout eco-synth $(ECO_FROZEN) chip-sources
 	signoff run signoff/gsp_eco.toml --out build/signoff/gsp_eco
+
+# the project's own checks on the ECO's layout, with the patched RTL, bench and model
+ECO_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["files"]))')
+ECO_OWN = $(MAKE) -k BUILD=$(ECO_BUILD) OWN_STAGE=final OWN_CHAINS=$(ECO_LAYOUT_DIR)/chains.txt \
+    RTL="$(ECO_FILES)" BENCH_FILES="$(ECO_BENCH_FILES)" OWN_MODEL=$(ECO_SRC)/model/gsp_ref_pkg.sv
+
+.PHONY: eco-own
+eco-own: $(ECO_DESIGN)
+	$(ECO_OWN) own
+
+# hand-off views of the ECO's layout, by the flow's own rules on its final database, which the
+# sub-make must not rebuild. The LEF must equal release 1.1's apart from its header.
+ECO_HANDOFF_DIR := $(ECO_BUILD)/handoff
+ECO_KEEP := $(addprefix -o $(ECO_LAYOUT_DIR)/,gsp.odb gsp.def gsp.v gsp.gds inputs.sha256)
+
+# $(call lef_same,LEF,LEF): the two LEFs agree line for line apart from comment lines
+lef_same = diff <(grep -v '^\#' $(1)) <(grep -v '^\#' $(2))
+
+# A copy of the ECO's LEF with one pin rectangle shifted must fail the comparison.
+$(ECO_HANDOFF_DIR)/lef_compare.txt: $(ECO_LAYOUT_DIR)/gsp.gds $(HANDOFF_DIR)/checks.txt FORCE
+	$(MAKE) $(ECO_KEEP) handoff FINAL_DIR=$(ECO_LAYOUT_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR)
+	@$(call lef_same,$(HANDOFF_DIR)/gsp.lef,$(ECO_HANDOFF_DIR)/gsp.lef) >$(ECO_HANDOFF_DIR)/lef_diff.txt \
+	    || { echo "FAIL handoff: the ECO's LEF differs from release 1.1's beyond its header"; \
+	        head -n 20 $(ECO_HANDOFF_DIR)/lef_diff.txt; exit 1; }
+	@sed '0,/^ *RECT /s/RECT \+\([0-9]\)/RECT 1\1/' $(ECO_HANDOFF_DIR)/gsp.lef >$(ECO_HANDOFF_DIR)/bad/shifted.lef
+	@if $(call lef_same,$(HANDOFF_DIR)/gsp.lef,$(ECO_HANDOFF_DIR)/bad/shifted.lef) >/dev/null; then \
+	    echo "FAIL handoff: the LEF comparison passed a LEF with a shifted pin"; exit 1; fi
+	@{ echo "lef_compare PASS: $(ECO_HANDOFF_DIR)/gsp.lef equals $(HANDOFF_DIR)/gsp.lef apart from comment lines"; \
+	    echo "lef_compare fails on the bad input $(ECO_HANDOFF_DIR)/bad/shifted.lef"; } | tee $@
+
+.PHONY: eco-handoff
+eco-handoff: $(ECO_HANDOFF_DIR)/lef_compare.txt
+
+.PHONY: eco-all
+eco-all: eco-synth eco-layout eco-frozen eco-handoff
+
+# bad input: the chain trace must fail on the ECO's layout with one added flop off its chain
+.PHONY: eco-test
+eco-test: $(ECO_LAYOUT_DIR)/gsp.odb
+	@mkdir -p $(ECO_BUILD)/bad
+	@INPUT_DB=$(ECO_LAYOUT_DIR)/gsp.odb OUTPUT_DB=$(ECO_BUILD)/bad/open_chain.odb \
+	    $(PNR) $(PNR_FLAGS) tests/cases/own/break_chain_db.tcl >$(ECO_BUILD)/bad/break.log 2>&1
+	@if INPUT_DB=$(ECO_BUILD)/bad/open_chain.odb CHAINS=$(PLACE_DIR)/chains.txt \
+	    OUTPUT=$(ECO_BUILD)/bad/chains.txt $(PNR) $(PNR_FLAGS) flow/eco_chains.tcl >$(ECO_BUILD)/bad/chains.log 2>&1; then \
+	    echo "FAIL eco-test: the chain trace passed a layout with an open chain"; exit 1; fi
+	@grep -q '^FAIL chains: chain [0-9]* branches or stops' $(ECO_BUILD)/bad/chains.log \
+	    || { echo "FAIL eco-test: the chain trace failed, but not on the open chain"; exit 1; }
+	@echo "eco-test chains: the open chain fails"; grep -h -m 1 '^FAIL' $(ECO_BUILD)/bad/chains.log | sed 's/^/    /'

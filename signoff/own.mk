@@ -199,7 +199,8 @@ own-queue-checks:
 # stopped, and a mid-stream reset with it running. The bench checks records, drive words and
 # register read-back against the model, and reads every clock gate enable and the copy gates of
 # the frame control, which the sign-off's bench may not name.
-RESET_RUN = $(OWN_SIM) tools/gate_sim.sh $(1) gsp_reset_tb $(CELL_MODELS) $(2) model/gsp_ref_pkg.sv \
+OWN_MODEL ?= model/gsp_ref_pkg.sv
+RESET_RUN = $(OWN_SIM) tools/gate_sim.sh $(1) gsp_reset_tb $(CELL_MODELS) $(2) $(OWN_MODEL) \
     tb/gsp_reset_tb.sv
 
 own-reset:
