@@ -24,5 +24,8 @@ EQUIV_WALL_S := 3600
 EQUIV_RUN = EQUIV="$(EQUIV)" SYNTH="$(SYNTH)" EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv.sh
 EQUIV_VERSION = $(EQUIV) --version
 
+# frame status counter against its reference
+PROOF_RUN = EQUIV="$(EQUIV)" SYNTH="$(SYNTH)" tools/frame_status_proof.sh
+
 # Versions that go into every stage's content stamp, so a new tool build redoes the stages.
 TOOL_VERSIONS := $(shell $(SYNTH_VERSION); $(PNR_VERSION); $(EQUIV_VERSION))
