@@ -42,3 +42,28 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 .PHONY: eco-signoff-ci
 eco-signoff-ci: $(ECO_DESIGN)
 	signoff run signoff/gsp_eco.toml --only lock,design,bench --out build/signoff/eco_ci
+
+# frame status counter against its reference
+# The unit of the patched copy is proved equal to the reference counter of the test patch, flop
+# for flop, which covers the saturation of the active count that no simulation reaches. The bad
+# input is the same unit without saturation.
+ECO_PROOF_DIR := $(ECO_BUILD)/proof
+ECO_PROOF_UNIT := rtl/gsp_clock_gate.sv rtl/gsp_frame_status.sv
+ECO_PROOF_REF := $(ECO_SRC)/tb/gsp_frame_status_ref.sv
+ECO_PROOF_BREAK := tests/cases/own/frame_status_unsaturated.patch
+ECO_PROOF_BAD := $(ECO_BUILD)/bad/proof
+
+.PHONY: eco-proof eco-proof-test
+eco-proof: $(ECO_DESIGN)
+	@mkdir -p $(ECO_PROOF_DIR)
+	@$(PROOF_RUN) $(ECO_PROOF_REF) $(ECO_PROOF_DIR) $(addprefix $(ECO_SRC)/,$(ECO_PROOF_UNIT)) \
+	    >$(ECO_PROOF_DIR)/run.log 2>&1; status=$$?; \
+	grep -h '^PASS\|^FAIL' $(ECO_PROOF_DIR)/run.log || echo "FAIL eco-proof: no verdict in $(ECO_PROOF_DIR)/run.log"; \
+	exit $$status
+
+eco-proof-test: $(ECO_DESIGN)
+	@rm -rf $(ECO_PROOF_BAD) && mkdir -p $(ECO_PROOF_BAD)/src
+	@cd $(ECO_SRC) && cp --parents $(ECO_PROOF_UNIT) $(CURDIR)/$(ECO_PROOF_BAD)/src/
+	@patch -s -p1 -d $(ECO_PROOF_BAD)/src <$(ECO_PROOF_BREAK)
+	$(call own_expect_fail,eco-proof,$(ECO_PROOF_BAD)/run.log,^FAIL frame-status proof: gsp_frame_status differs, \
+	    $(PROOF_RUN) $(ECO_PROOF_REF) $(ECO_PROOF_BAD)/out $(addprefix $(ECO_PROOF_BAD)/src/,$(ECO_PROOF_UNIT)))
