@@ -457,7 +457,7 @@ diff -ruN a/tb/gsp_tb.sv b/tb/gsp_tb.sv
      end
    endtask
  
-@@ -2228,6 +2348,115 @@
+@@ -2228,6 +2348,133 @@
        fail("no frame start met each kind of COMMIT write at one edge");
    endtask
  
@@ -557,11 +557,29 @@ diff -ruN a/tb/gsp_tb.sv b/tb/gsp_tb.sv
 +      status_edge_point(1'b0, offset);
 +    end
 +
++    // a held beat without an active record shows nothing at its counting edge, so try again
++    for (int retry = 0; retry < 6 && status_edge_hits[0] == 0; retry++)
++      status_edge_point(1'b0, 0);
++
 +    // one-beat frames until the frame number wraps
 +    repeat (260)
 +      push_frame(1, 1, 50);
 +    wait_stream_done(5000);
 +    wait_drained(500);
++    host_read(ADDR_FRAME_STATUS);
++
++    // with both fields away from 0, a write leaves the register as it is and its neighbours read 0
++    checks++;
++    if (status_model[31:24] == 8'd0 || status_model[21:0] == 22'd0)
++      fail("bench: FRAME_STATUS has a field at 0 before its write and its neighbours");
++    host_write(ADDR_FRAME_STATUS, ~status_model);
++    host_read(ADDR_FRAME_STATUS);
++    host_read(ADDR_ID);
++    host_read(16'h0009);
++    host_read(16'h000f);
++    host_read(16'h0018);
++    host_read(16'h0108);
++    host_read(16'h8008);
 +    host_read(ADDR_FRAME_STATUS);
 +
 +    $display("FRAME_STATUS reads at the edge that counts a beat: %0d, that restarts the count: %0d",
@@ -573,7 +591,7 @@ diff -ruN a/tb/gsp_tb.sv b/tb/gsp_tb.sv
    // sequence
    task automatic finish_run();
      if (rec_seq != accepted_seq || drv_seq != accepted_seq)
-@@ -2237,6 +2466,8 @@
+@@ -2237,6 +2484,8 @@
      $display("writes cut by a register-port reset: %0d carried out, %0d dropped", cut_writes_done,
               cut_writes_dropped);
      $display("largest number of records in flight: %0d", in_flight_max);
@@ -582,7 +600,7 @@ diff -ruN a/tb/gsp_tb.sv b/tb/gsp_tb.sv
      $display("%0d checks, %0d mismatches, %0.1f us", checks, errors, $realtime / 1000.0);
      if (errors == 0)
        $display("BENCH PASS");
-@@ -2288,6 +2519,7 @@
+@@ -2288,6 +2537,7 @@
      outputs_free();
      wait_drained(2000);
      cycles(50);
