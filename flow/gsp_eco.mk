@@ -67,3 +67,22 @@ eco-proof-test: $(ECO_DESIGN)
 	@patch -s -p1 -d $(ECO_PROOF_BAD)/src <$(ECO_PROOF_BREAK)
 	$(call own_expect_fail,eco-proof,$(ECO_PROOF_BAD)/run.log,^FAIL frame-status proof: gsp_frame_status differs, \
 	    $(PROOF_RUN) $(ECO_PROOF_REF) $(ECO_PROOF_BAD)/out $(addprefix $(ECO_PROOF_BAD)/src/,$(ECO_PROOF_UNIT)))
+
+# the bench's frame status checks on a unit that counts each beat at its own handshake, one edge
+# early, in the run that places reads at the counting edge
+ECO_BENCH_BREAK := tests/cases/own/frame_status_early_count.patch
+ECO_BENCH_BAD := $(ECO_BUILD)/bad/bench
+
+.PHONY: eco-bench-test
+eco-bench-test: $(ECO_DESIGN)
+	@rm -rf $(ECO_BENCH_BAD) && mkdir -p $(ECO_BENCH_BAD)
+	@cp -r $(ECO_SRC)/rtl $(ECO_BENCH_BAD)/
+	@patch -s -p1 -d $(ECO_BENCH_BAD) <$(ECO_BENCH_BREAK)
+	@if $(OWN_SIM) tools/gate_sim.sh $(ECO_BENCH_BAD)/backpressure.log gsp_tb $(CELL_MODELS) \
+	    $(patsubst $(ECO_SRC)/%,$(ECO_BENCH_BAD)/%,$(ECO_FILES)) $(ECO_SRC)/model/gsp_ref_pkg.sv \
+	    $(ECO_SRC)/tb/gsp_tb.sv +test=backpressure >$(ECO_BENCH_BAD)/run.log 2>&1; then \
+	    echo "FAIL own-test: eco-bench passed a unit that counts early, see $(ECO_BENCH_BAD)/backpressure.log"; exit 1; fi
+	@grep -q 'FRAME_STATUS read .* expected' $(ECO_BENCH_BAD)/backpressure.log \
+	    || { echo "FAIL own-test: eco-bench failed, but not on a FRAME_STATUS read, see $(ECO_BENCH_BAD)/backpressure.log"; exit 1; }
+	@echo "own-test eco-bench: the broken input fails"
+	@grep -h -m 3 'FRAME_STATUS read' $(ECO_BENCH_BAD)/backpressure.log | sed 's/^/    /'
