@@ -90,7 +90,7 @@ signoff: all final chip-sources eco-all
 	signoff run signoff/gsp.toml --out build/signoff/gsp || status=1; \
 	$(MAKE) -k own OWN_STAGE=final || status=1; \
 	signoff run signoff/gsp_eco.toml --out build/signoff/gsp_eco || status=1; \
-	$(MAKE) -k eco-own || status=1; \
+	$(MAKE) -k eco-own eco-test || status=1; \
 	exit $$status
 
 # landing
@@ -99,7 +99,8 @@ all: synth $(FLOW_TARGETS) equiv chip-sources eco-all
 
 ci-flow: $(FLOW_CI_TARGETS) equiv
 
-ci: signoff-ci own-collision own-queue-checks own-reset ci-flow early eco-signoff-ci
+ci: signoff-ci own-collision own-queue-checks own-reset ci-flow early eco-signoff-ci eco-proof eco-proof-test \
+    eco-bench-test
 
 clean:
 	rm -rf $(BUILD) build/signoff

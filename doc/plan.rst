@@ -930,6 +930,36 @@ whose pins changed, and routes those nets again. Antennas are checked after
 the route and repaired once if needed. The stage then extracts and times the
 result at both corners.
 
+Frame status ECO
+----------------
+
+Release 1.2 is built on the routed database of release 1.1, which ``make``
+still rebuilds from the release 1.1 RTL and scripts. The patched copy of the
+RTL is synthesized by the same script, and the ECO stage then works on the
+routed database as follows.
+
+1. The fan-in cones of the new registers and clock gates and of the read data
+   register ``u_regs.core_rdata`` are copied from the patched netlist. A cone
+   stops at a port, a macro or a named cell that both netlists hold, and the
+   database's own net is used there: a kept cell's output, or the net inside a
+   port buffer.
+2. Cells left without a load are removed, back through their inputs. Each must
+   lie in the old fan-in cone of a changed input, or the stage stops.
+3. Added loads on a stream port's net hang behind a buffer beside the port
+   buffer. Added loads on a buffer tree (core reset, scan enable) join its
+   nearest leaf net with room, and the scan enable pins do so through added
+   buffers. The clock gates join the nearest leaf net of the core clock tree
+   with room, and the count gate drives its 30 flops through four buffers.
+4. The new flops become scan flops and join the chain link nearest to them
+   through one buffer, in a path by distance.
+5. Every existing cell and net is held, the added logic is repaired to the
+   flow's setup and hold margins, and the added cells are legalized with every
+   other cell locked.
+6. The wires of every net whose pins changed are removed and routed again
+   incrementally, with antenna repair, and the flow's finishing stage fills
+   the rows and writes the final views. The chains are traced again from the
+   final database for the scan check.
+
 Finishing
 ---------
 

@@ -85,7 +85,7 @@ diff -ruN a/tb/gsp_frame_status_ref.sv b/tb/gsp_frame_status_ref.sv
 +  // Every bank of the block also clocks while the reset is low, which the clear hides. The gates
 +  // here do the same, so that the equivalence check can pair the flops and gates pin by pin.
 +  assign sample_enable = !rst_n || rec_out_tvalid || handed;
-+  assign count_enable = !rst_n || handed;
++  assign count_enable = !rst_n || (handed && (handed_first || (|handed_active)));
 +
 +  gsp_clock_gate u_sample_gate (
 +    .clk       (clk),
