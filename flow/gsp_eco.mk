@@ -78,8 +78,14 @@ $(ECO_LAYOUT_DIR)/gsp.odb $(ECO_LAYOUT_DIR)/gsp.def $(ECO_LAYOUT_DIR)/gsp.v $(EC
 $(ECO_LAYOUT_DIR)/gsp.png: $(ECO_LAYOUT_DIR)/gsp.def flow/picture.tcl flow/settings.tcl
 	$(call layout_picture,$<,$@,$(ECO_LAYOUT_DIR)/picture.log)
 
+# the added cells highlighted, which needs the GUI's drawing, on an offscreen display
+$(ECO_LAYOUT_DIR)/added.png: $(ECO_LAYOUT_DIR)/gsp.def $(ECO_DIR)/gsp.def flow/eco_picture.tcl flow/settings.tcl
+	QT_QPA_PLATFORM=offscreen INPUT_DEF=$< START_DEF=$(ECO_DIR)/gsp.def OUTPUT_PNG=$@ \
+	    $(OPENROAD) -gui -no_splash -threads $(PNR_THREADS) flow/eco_picture.tcl >$(ECO_LAYOUT_DIR)/added.log 2>&1 \
+	    || { tail -n 30 $(ECO_LAYOUT_DIR)/added.log; exit 1; }
+
 .PHONY: eco-layout
-eco-layout: $(ECO_LAYOUT_DIR)/gsp.gds $(ECO_LAYOUT_DIR)/gsp.png
+eco-layout: $(ECO_LAYOUT_DIR)/gsp.gds $(ECO_LAYOUT_DIR)/gsp.png $(ECO_LAYOUT_DIR)/added.png
 
 # The frozen table's lists follow the ECO's result, so the committed file is written again whenever
 # the final DEF changes.
