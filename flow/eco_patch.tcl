@@ -576,6 +576,26 @@ foreach net [$block getNets] {
     }
 }
 
+# Every added clock gate drives its flops through buffers, as the tree's own gates do, since a
+# gate alone leaves the clock edge at its flops too slow.
+foreach inst $added {
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL"} continue
+    set net [$output getNet]
+    set pins [real_loads $net]
+    set flops {}
+    foreach iterm $pins {
+        if {![buffer_cell [$iterm getInst]]} {
+            lappend flops $iterm
+        }
+    }
+    if {[llength $flops] == 0} continue
+    foreach iterm $flops {
+        $iterm disconnect
+    }
+    split_clock $net $flops
+}
+
 # The clock pins of the added clock gates join the clock tree's nearest leaf net with room.
 foreach iterm $clock_pins {
     spread_loads $clock_net [list $iterm] $clock_root_buffer eco_clock

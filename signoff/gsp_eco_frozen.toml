@@ -241,11 +241,12 @@ except = [
     "rebuffer9019",
     "rebuffer9106",
     "remap9665",
-    # added to the clock tree (42 cells)
+    # added to the clock tree (43 cells)
     "eco_clock_12",
     "eco_clock_13",
     "eco_clock_14",
     "eco_clock_15",
+    "eco_clock_16",
     "u_frame_status.active_count[0]$_DFF_PN0_",
     "u_frame_status.active_count[10]$_DFF_PN0_",
     "u_frame_status.active_count[11]$_DFF_PN0_",
