@@ -322,7 +322,10 @@ The unit has 36 flops behind two clock gates. The sample gate is enabled while
 only by a registered handshake whose beat carries ``tuser`` or an active
 record, since a beat of resting records leaves both counts as they are. The
 sample gate does not take ``rec_out_tready``, which would bring the late input
-onto a clock gate enable. Both counts take the core reset and are
+onto a clock gate enable. On the layout of release 1.2 the unit and its taps
+add 0.22 mW at full load, 0.10 mW at partial load and 0.02 mW at idle to the
+figures of release 1.1 (typical corner, estimates), so partial load stays at
+45.9% of full load. Both counts take the core reset and are
 unaffected by the register-port reset. The release 1.1 RTL is unchanged, and the
 unit, the ID and the read multiplexer input are a patch that the ECO stage
 applies to the routed database.

@@ -35,13 +35,19 @@ standard cells without filler, in um2.
    22   queue-isolation   whole sign-off, PASS        +0.663   0      +0.093   0         0      543,021
    23   release-1.1       make signoff, clean clone   +0.663   0      +0.093   0         0      543,021
    24   release-1.1       release sign-off, PASS      +0.663   0      +0.093   0         0      543,021
+   25   frame-status-eco  ECO, whole sign-off, FAIL   +0.663   0      +0.093   0         0      547,134
+   26   frame-status-eco  ECO, whole sign-off, PASS   +0.663   0      +0.093   0         0      547,134
+   27   frame-status-eco  ECO, whole sign-off, PASS   +0.663   0      +0.093   0         0      547,167
    ===  ================  ==========================  =======  =====  =======  ========  =====  =======
 
 Runs 1 to 5, 8, 10, 11 and 17 give the flow's own timing, on placement estimates before
 routing and on its own extraction after it. Runs 6, 7, 9, 12, 13, 15, 16 and 18 to 24 give the
 sign-off's timing, run 15 from its slack, electrical, clocks and sdc checks alone. Run 21
 failed only the comparison with the record of run 18, and run 22 recorded its figures. Runs 23
-and 24 are the release runs of release 1.1.
+and 24 are the release runs of release 1.1. Runs 25 to 27 are whole sign-off runs of ``gsp_eco``,
+the frame status ECO of release 1.2 on the layout of runs 21 to 24. Run 25 failed on the names of
+the added cells, run 26 passed with a clock slew 0.2 ps inside its limit, and run 27, after a
+buffer under the sample gate, passed and recorded its figures.
 Run 14 checks the static drop alone on the layout of runs 11 to 13, fed at the
 crossings of the chip grid given in the integration notes.
 The overflow of run 7 counts the gcell edges that its global route left
@@ -50,12 +56,15 @@ runs 1 to 6 are built from a synthesized netlist of 20,454 cells, run 7 from
 one of 20,399 cells, runs 8 to 15 from one of 21,890 cells and run 16 from one
 of 24,182 cells, with the record queue, and runs 17 to 20 from the same netlist.
 Runs 21 to 24 are built from one of 24,498 cells, with the queue's write
-groups. ``signoff.csv`` holds the main figures of run 22, written by the
-sign-off command's ``--record``.
+groups, and runs 25 to 27 from that layout and the patched copy's netlist of 24,750 cells.
+``signoff.csv`` holds the main figures of run 22 for ``gsp`` and of run 27 for ``gsp_eco``,
+written by the sign-off command's ``--record``.
 
 The pictures ``sram-clock-lift.png``, ``first-route.png``,
 ``eco-hold-margin.png``, ``route-congestion.png``, ``rtl-freeze.png``,
-``queue-placement.png`` and ``queue-groups.png`` show the layouts of runs 2, 3,
-4, 8, 11, 17 (the layout of run 18) and 21 (the layout of run 22). They are drawn from each run's DEF by ``flow/picture.tcl`` and
-scaled to 1000 pixels wide with 64 colours by ImageMagick (``convert -resize
-1000x -colors 64``).
+``queue-placement.png``, ``queue-groups.png`` and ``frame-status-eco-layout.png``
+show the layouts of runs 2, 3, 4, 8, 11, 17 (the layout of run 18), 21 (the layout
+of run 22) and 27. They are drawn from each run's DEF by ``flow/picture.tcl``, and
+``frame-status-eco.png``, the part of the layout of run 27 with the added cells
+highlighted, by ``flow/eco_picture.tcl``. Each is scaled to 1000 pixels wide with
+64 colours by ImageMagick (``convert -resize 1000x -colors 64``).

@@ -16,3 +16,20 @@ gsp,setup_slack_ns,0.663435
 gsp,synth_cells,24498
 gsp,timed_endpoints,26673
 gsp,wire_length_um,2.10523e+06
+gsp_eco,bench_activity_end_ns,406982
+gsp_eco,bench_activity_start_ns,371281
+gsp_eco,bench_latency_cycles,9
+gsp_eco,bench_mpix_per_s,460.03
+gsp_eco,cell_area_um2,547167
+gsp_eco,core_area_um2,2.19811e+06
+gsp_eco,die_area_um2,2.26473e+06
+gsp_eco,excepted_endpoints,1750
+gsp_eco,exceptions,18
+gsp_eco,hold_slack_ns,0.092839
+gsp_eco,max_delays_ns,68.695
+gsp_eco,period_ns,8.695
+gsp_eco,power_mw,71.2311
+gsp_eco,setup_slack_ns,0.663428
+gsp_eco,synth_cells,24750
+gsp_eco,timed_endpoints,26931
+gsp_eco,wire_length_um,2.14913e+06
