@@ -168,25 +168,26 @@ value.
          ``test_mode``, and the gate enables at the                0.4 mW added at full load) and the entries that     ``own-queue-checks``
          first and last beat of a region (the change               hold their value were rightly dropped
          alters no enable)
-   S1    The host reads FRAME_STATUS after its DMA       serious   None in the register, whose fields the plan fixes.  ``frame_status`` checks every read
-         reports frame N written back. Where frame N+1             The interface specification and the integration     against the model, reads taken
-         follows at once, its first beat (tuser, four              notes now have the host compare the frame field     after the next frame's first beat
-         resting records) is handed out and counted                with the frames it has streamed, say that the       among them
-         before the read, so the read returns frame N+1            count of frame N is lost once the next frame's
+   S1    The host reads FRAME_STATUS after its DMA       serious   None in the register, whose fields the plan fixes.  the FRAME_STATUS reads of every
+         reports frame N written back. Where frame N+1             The interface specification and the integration     run, checked against the model,
+         follows at once, its first beat (tuser, four              notes now have the host compare the frame field     and ``backpressure``, which reads
+         resting records) is handed out and counted                with the frames it has streamed, say that the       at the edge where a tuser beat
+         before the read, so the read returns frame N+1            count of frame N is lost once the next frame's      restarts the count
          and an active count of 0, and the host stops              first beat is handed out, and that a host that
          refreshing while 10 pixels of frame N are                 needs every count starts the next frame only after
          still updating                                            its read
    S2    Both fields were to read 0 in the first cycle   moderate  The row now states that both fields read 0 until    ``core_reset``, ``reg_reset`` and
          after a core reset. That cannot hold: the                 the first beat after the reset is counted, and      ``both_resets`` read FRAME_STATUS
-         register side takes a request only after it               then follow the counting rule                       as early as the port allows and
-         sees the core released, and by then the first                                                                 check it against the model
+         register side takes a request only after it               then follow the counting rule                       first after each reset and check
+         sees the core released, and by then the first                                                                 it against the model
          beat of the restarted frame can be counted
-   S3    The specification gave the count edge as two    minor     The count edge (the edge after the handshake), the  the reads at the count and restart
-         cycles and as one edge after the handshake,               read edge (the fifth edge, counting the first that  edges in ``frame_status``
-         and the read edge as the fourth edge while its            samples ``reg_req``) and the two-edge lag are each
-         breakdown named the third                                 stated once in the interface specification
-   S4    The count gate opened for every handed-out      minor     The count gate opens only for a beat with tuser or  power runs of the ECO's layout
-         beat, so a partial-load run clocks 30 flops to            an active record. The sample gate keeps
-         add 0, and the power limit is already missed              ``rec_out_tvalid``, so that ``rec_out_tready``
+   S3    The specification gave the count edge as two    minor     The count edge (the edge after the handshake), the  ``backpressure``, which places
+         cycles and as one edge after the handshake,               read edge (the fifth edge, counting the first that  reads at the count and restart
+         and the read edge as the fourth edge while its            samples ``reg_req``) and the two-edge lag are each  edges, and ``make eco-bench-
+         breakdown named the third                                 stated once in the interface specification          test``, whose unit counts one edge
+                                                                                                                       early
+   S4    The count gate opened for every handed-out      minor     The count gate opens only for a beat with tuser or  ``make eco-proof``, which pairs
+         beat, so a partial-load run clocks 30 flops to            an active record. The sample gate keeps             the gates, and the power runs of
+         add 0, and the power limit is already missed              ``rec_out_tvalid``, so that ``rec_out_tready``      the ECO's layout (run 27)
                                                                    reaches no clock gate enable
    ====  ==============================================  ========  ==================================================  ==================================
