@@ -38,6 +38,8 @@ standard cells without filler, in um2.
    25   frame-status-eco  ECO, whole sign-off, FAIL   +0.663   0      +0.093   0         0      547,134
    26   frame-status-eco  ECO, whole sign-off, PASS   +0.663   0      +0.093   0         0      547,134
    27   frame-status-eco  ECO, whole sign-off, PASS   +0.663   0      +0.093   0         0      547,167
+   28   release-1.2       make signoff, clean clone   +0.663   0      +0.093   0         0      547,167
+   29   release-1.2       release sign-off, PASS      +0.663   0      +0.093   0         0      547,167
    ===  ================  ==========================  =======  =====  =======  ========  =====  =======
 
 Runs 1 to 5, 8, 10, 11 and 17 give the flow's own timing, on placement estimates before
@@ -47,7 +49,8 @@ failed only the comparison with the record of run 18, and run 22 recorded its fi
 and 24 are the release runs of release 1.1. Runs 25 to 27 are whole sign-off runs of ``gsp_eco``,
 the frame status ECO of release 1.2 on the layout of runs 21 to 24. Run 25 failed on the names of
 the added cells, run 26 passed with a clock slew 0.2 ps inside its limit, and run 27, after a
-buffer under the sample gate, passed and recorded its figures.
+buffer under the sample gate, passed and recorded its figures. Runs 28 and 29 are the release
+runs of release 1.2, with the figures of ``gsp_eco``; their ``gsp`` runs gave those of run 22.
 Run 14 checks the static drop alone on the layout of runs 11 to 13, fed at the
 crossings of the chip grid given in the integration notes.
 The overflow of run 7 counts the gcell edges that its global route left

@@ -65,7 +65,7 @@ release 1.2). SRAM power rests on the SRAMs' Liberty alone. All figures are esti
 
 ## Status
 
-This is release 1.2. It adds the read-only register FRAME_STATUS (0x0008), which
+Release 1.2 is commit 69690d8. It adds the read-only register FRAME_STATUS (0x0008), which
 counts the active records of the frame being written back and the frames since the core reset, and
 ID now reads 0x47535002. It is a functional ECO on the routed database of release 1.1: the RTL,
 constraints, bench, model and stage scripts of release 1.1 are unchanged, the RTL and test changes
@@ -73,6 +73,11 @@ are patches in `eco/` that make applies to a copy, and the ECO stage copies the 
 cones into the routed database with every existing cell in place
 ([runs/frame-status-eco.rst](runs/frame-status-eco.rst)). Both configurations give SIGNOFF PASS:
 `gsp` on the rebuilt release 1.1 layout with its recorded figures, and `gsp_eco` on the ECO's.
+`make signoff` on a clean clone of 69690d8 (run 28) rebuilt both layouts and every view and gave
+every figure above, and `signoff run --release` of both configurations on that build (run 29) gave
+SIGNOFF PASS ([runs/release-1.2.rst](runs/release-1.2.rst)). Commits after it add only these
+records, the README lines that name them, and the names of the runs that cover review cases S1 to
+S4.
 The block is **not signed off**: the project's own power check fails on both layouts, since
 partial load draws more than 40% of full load, and the sign-off command does not judge that check.
 Release 1.1 (commit f9b7049) and release 1.0 (commit 365a9de) are rebuilt from their own commits
