@@ -87,6 +87,8 @@ $(ROUTE_DIR)/gsp.odb $(ROUTE_DIR)/gsp.def $(ROUTE_DIR)/gsp.spef &: $(ROUTE_DIR)/
 	head -n 4 $(ROUTE_DIR)/timing.txt
 
 # ECO
+# With nothing to repair, the stage copies its input SPEF, and the copy keeps the input's date. The
+# outputs are dated after the stage, so that make judges them by the content stamp alone.
 $(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/gsp.odb $(ROUTE_DIR)/gsp.spef $(SYNTH_SDC) $(BACK_COMMON) \
         flow/eco.tcl FORCE
 	$(content_stamp)
@@ -95,6 +97,7 @@ $(ECO_DIR)/gsp.odb $(ECO_DIR)/gsp.def $(ECO_DIR)/gsp.spef &: $(ECO_DIR)/inputs.s
 	$(call layout_step,flow/eco.tcl,$(ECO_DIR)/eco.log, \
 	    SDC=$(SYNTH_SDC) INPUT_DB=$(ROUTE_DIR)/gsp.odb INPUT_SPEF=$(ROUTE_DIR)/gsp.spef \
 	    OUTPUT_DB=$(ECO_DIR)/gsp.odb)
+	touch $(ECO_DIR)/gsp.odb $(ECO_DIR)/gsp.def $(ECO_DIR)/gsp.spef
 	cat $(ECO_DIR)/eco.txt
 
 # filler, final views and GDS

@@ -133,8 +133,6 @@ Timing, before and after
    power, whole run (mW)                70.917           71.231
    ===================================  ===============  ===============
 
-The latest clock now reaches the count flops, through their gate and a buffer.
-
 The latest clock now reaches the count flops, through their gate and a buffer,
 0.31 ns after the mean of the port registers, against the sign-off's bound of
 0.5 ns.

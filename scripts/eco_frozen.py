@@ -50,7 +50,8 @@ def main():
             'ports, pins, outline, placed cells and clock tree. The cells removed are the old fan-in cone of '
             'the read data register, u_regs.core_rdata, which drives nothing once the cone of the patched '
             'RTL takes its place. The clock tree gains the 36 frame status flops, their two clock gates and '
-            'the buffers under the count gate"\n'
+            'the buffers between each gate and its flops, four under the count gate and one under the '
+            'sample gate"\n'
             "except = [\n"
             f"    # removed: the old read data cone ({len(removed)} cells)\n"
             f"{quoted(removed)}"

@@ -67,7 +67,7 @@ reason = "test mode bypasses the reset synchronizers, and the tester holds both 
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement, and the ECO puts its own flops on chain 3. The RTL ties scan_out low and reads no scan_in"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement, and the ECO splices its own 36 flops into chain 5 on core_clk, which grows from 674 to 710 flops. The RTL ties scan_out low and reads no scan_in"
 
 # power and drop over the workload's steady streaming, not its table loads
 [power]

@@ -2,7 +2,7 @@
 [frozen]
 start = "build/gsp/eco/gsp.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.2 adds FRAME_STATUS to the routed database of release 1.1, which keeps its ports, pins, outline, placed cells and clock tree. The cells removed are the old fan-in cone of the read data register, u_regs.core_rdata, which drives nothing once the cone of the patched RTL takes its place. The clock tree gains the 36 frame status flops, their two clock gates and the buffers under the count gate"
+reason = "release 1.2 adds FRAME_STATUS to the routed database of release 1.1, which keeps its ports, pins, outline, placed cells and clock tree. The cells removed are the old fan-in cone of the read data register, u_regs.core_rdata, which drives nothing once the cone of the patched RTL takes its place. The clock tree gains the 36 frame status flops, their two clock gates and the buffers between each gate and its flops, four under the count gate and one under the sample gate"
 except = [
     # removed: the old read data cone (236 cells)
     "_26558_",
