@@ -13,10 +13,10 @@ SHIFT_SDC := constraints/gsp_shift.sdc
 # content stamps
 # Each stage depends on a file of sha256 sums of its inputs and the tool versions, which is
 # rewritten only when one of them changes. A stage is then redone when its inputs' content
-# changes, whatever their dates.
+# changes, whatever their dates. A speed grade adds its own settings in STAMP_EXTRA.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "$(TOOL_VERSIONS)"; } >$@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(TOOL_VERSIONS)"; $(if $(STAMP_EXTRA),echo "$(STAMP_EXTRA)";) } >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

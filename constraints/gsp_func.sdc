@@ -1,4 +1,10 @@
-set core_period 8.695
+# The core period is 8.695 ns (115 MHz), unless the environment variable CORE_PERIOD_NS sets
+# another: the 125 MHz speed grade sets 8.0.
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+    set core_period $::env(CORE_PERIOD_NS)
+} else {
+    set core_period 8.695
+}
 set reg_period 40.0
 
 # clocks

@@ -9,8 +9,9 @@ FINAL_DIR := $(BUILD)/final
 OPENROAD := openroad
 OPENROAD_FLAGS = -no_init -no_splash -exit -threads $(PNR_THREADS)
 
-FLOW_COMMON := flow/settings.tcl flow/lanes.tcl flow/load.tcl tools/tools.mk
-BACK_COMMON := flow/settings.tcl flow/lanes.tcl flow/load_corners.tcl flow/reports.tcl tools/tools.mk
+# A speed grade names its own settings in FLOW_SETTINGS, which every stage then depends on.
+FLOW_COMMON := flow/settings.tcl $(FLOW_SETTINGS) flow/lanes.tcl flow/load.tcl tools/tools.mk
+BACK_COMMON := flow/settings.tcl $(FLOW_SETTINGS) flow/lanes.tcl flow/load_corners.tcl flow/reports.tcl tools/tools.mk
 
 # $(call layout_step,SCRIPT,LOG,VARIABLES)
 define layout_step

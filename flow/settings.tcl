@@ -126,3 +126,9 @@ set layer_map $platform/sg13g2.map
 
 # picture
 set picture_resolution 1.0
+
+# speed grade
+# A speed grade's own settings, named by FLOW_SETTINGS, are read last and override those above.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}

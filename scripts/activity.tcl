@@ -1,6 +1,11 @@
 lassign $argv run out_dir
 set sources [lrange $argv 2 end]
 set simulate $::env(RUN_SIM)
+# A speed grade passes its own plusargs, such as its core period, to every bench run here.
+set plusargs {}
+if {[info exists ::env(BENCH_PLUSARGS)]} {
+    set plusargs [regexp -all -inline {\S+} $::env(BENCH_PLUSARGS)]
+}
 
 proc fail {text} {
     puts "FAIL power: $text"
@@ -20,7 +25,7 @@ set start {-s 1}
 
 # whole bench run
 set log $out_dir/$run.bench.log
-if {[catch {exec {*}$simulate {*}$start $log gsp_tb {*}$sources +test=$run} message]} {
+if {[catch {exec {*}$simulate {*}$start $log gsp_tb {*}$sources +test=$run {*}$plusargs} message]} {
     fail "the bench run +test=$run failed, see $log"
 }
 set file [open $log]
@@ -38,7 +43,7 @@ if {![regexp -line {^FIGURE activity_start_ns (\S+)$} $text -> from_ns]
 set saif $out_dir/$run.saif
 set activity_log $out_dir/$run.activity.log
 if {[catch {exec {*}$simulate {*}$start -w $saif gsp_tb.dut $from_ns $to_ns $activity_log gsp_tb \
-        {*}$sources +test=$run} message]} {
+        {*}$sources +test=$run {*}$plusargs} message]} {
     fail "the activity run +test=$run failed, see $activity_log"
 }
 
