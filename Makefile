@@ -45,6 +45,7 @@ synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
 include flow/flow.mk
 include signoff/own.mk
 include flow/gsp_eco.mk
+include flow/gsp_125.mk
 
 # equivalence
 # The flow names its last netlist in FLOW_NETLIST. The proof then covers that netlist against the RTL.

@@ -7,7 +7,9 @@ state record into the block, and the block writes the updated record back and
 sends a 2-bit drive code toward the source drivers. Four identical lanes each
 process one pixel per core cycle, so one 192-bit beat carries four records.
 The block is built in IHP SG13G2 for a core clock of 115 MHz (8.695 ns) and is
-hardened as one flat level named ``gsp`` with eight SRAM macros.
+hardened as one flat level named ``gsp`` with eight SRAM macros. A 125 MHz
+speed grade of the same function, ``gsp_125``, is implemented in the same
+outline and pins (125 MHz speed grade).
 
 The ports, the register map and the behaviour seen at them are given in the
 interface specification. This document gives the function, the pipeline, the
@@ -366,6 +368,8 @@ Clocks, resets and crossings
    clock        port       functional          scan shift
    ===========  =========  ==================  ==========
    core         core_clk   115 MHz (8.695 ns)  25 MHz
+                           125 MHz (8.0 ns)
+                           in ``gsp_125``
    register     reg_clk    25 MHz, async       25 MHz
    ===========  =========  ==================  ==========
 
@@ -962,6 +966,156 @@ routed database as follows.
    incrementally, with antenna repair, and the flow's finishing stage fills
    the rows and writes the final views. The chains are traced again from the
    final database for the scan check.
+
+125 MHz speed grade
+-------------------
+
+Release 1.3 adds ``gsp_125``, a 125 MHz speed grade of the function of release
+1.2 for a derivative controller whose panel needs 491.5 Mpix/s. It is
+synthesized from the same patched copy of the RTL as ``gsp_eco`` at an 8.0 ns
+core period and implemented afresh by the same floorplan, pin, macro, power
+grid, scan, clock tree, routing and finishing scripts, in ``build/gsp_125``.
+The outline, the pin positions and the pin order are those of release 1.2, so
+its LEF equals release 1.2's apart from its comment line. At four pixels a
+cycle it streams 500 Mpix/s, with the latencies of release 1.2: 9 record
+cycles and 5 drive cycles. The register clock stays at 25 MHz.
+
+The functional constraints take the core period from the environment variable
+``CORE_PERIOD_NS`` and default to 8.695 ns, so ``gsp`` and ``gsp_eco`` are
+built and signed off as before. The speed grade's sub-make sets it to 8.0 for
+synthesis, every layout stage and the own checks, and its sign-off
+configuration sets it for the functional mode. The scan shift mode does not
+depend on it.
+
+Budgets at 8.0 ns
+^^^^^^^^^^^^^^^^^
+
+Each budget is the time that the path has inside the block at the slow corner
+(1.08 V, 125 C), after the 0.26 ns of setup uncertainty and before the
+capturing cell's setup time and the 5% late derates, counted from the mean
+clock arrival at the registers as the port budgets are.
+
+.. table::
+
+   ================================================  ==========  ==========  =========================
+   path                                              8.695 ns    8.0 ns      outside the block
+   ================================================  ==========  ==========  =========================
+   register to register                              8.435       7.74        \-
+   stream input to register, register to stream      4.935       4.24        3.5 ns
+   output
+   drive input to register, register to drive        3.935       3.24        4.5 ns
+   output
+   joined ready, a tvalid pin to the other           1.435       0.74        3.5 ns on each side
+   stream's tready pin
+   scan inputs and outputs in the functional mode    4.088       3.74        half the core period
+   reset assertion and data between the clocks       8.695       8.0         bound, clock latency
+   (``set_max_delay``)                                                       ignored
+   waveform table read: clock to data 6.38 ns, then  2.055       1.36        \-
+   the capture register's logic and setup
+   model table read: clock to data 5.15 ns, then     3.285       2.59        \-
+   the capture register's logic and setup
+   SRAM address, data and enable setup, from a       8.435       7.74        \-
+   register
+   clock gate enable, from a register                8.435       7.74        \-
+   clock gate enable of a record queue entry, from   4.935       4.24        3.5 ns
+   the handshake inputs
+   ================================================  ==========  ==========  =========================
+
+The SRAMs are clocked ahead of the flops that capture their read data (Clock
+tree), which adds their lead to the two read budgets. Hold is not a function of
+the period, so every hold budget stays that of release 1.2.
+
+Measured classes
+^^^^^^^^^^^^^^^^
+
+The routed layout of release 1.2, timed at 8.0 ns with the sign-off's
+extraction and the sign-off's Liberty (``make timing-classes``, run 30), fails
+one endpoint in one class. The joined ready path from ``rec_in_tvalid`` to
+``tgt_tready`` misses by 0.032 ns. Its 0.772 ns are 99% cells: the input
+buffer (0.095 ns), the and2 gate (0.138 ns), a repair buffer (0.107 ns), the
+output buffer (0.095 ns) and three hold buffers (0.330 ns). The other joined
+path, from ``tgt_tvalid`` to ``rec_in_tready``, passes with 0.036 ns. Every
+register path passes: the worst, +0.144 ns, is the carry of the frame status
+active count, which the ECO added to the routed layout. Input to register
+passes with +0.783 ns and register to output with +0.445 ns. Hold (+0.093 ns at
+the fast corner) and the shift mode (+15.05 ns) do not change.
+
+.. table::
+
+   ========================  =========  ==========  ==========  ==============================================
+   class                     endpoints  worst (ns)  total (ns)  cause and answer
+   ========================  =========  ==========  ==========  ==============================================
+   joined ready,             1          -0.032      -0.032      Hold repair at 8.695 ns buffered the port to
+   ``rec_in_tvalid`` to                                         port path to its 0.1 ns margin with three
+   ``tgt_tready``                                               buffers, and setup repair added one. Synthesis
+                                                                at 8.0 ns sizes the gate for the 0.74 ns
+                                                                budget, and the path's own delay at the fast
+                                                                corner then clears the hold margin unbuffered
+   register paths with       0          +0.144      0           Synthesis at 8.0 ns. At 8.695 ns it reached
+   less than 0.695 ns of                                        its aim with 0.10 ns to spare by its own
+   slack at 8.695 ns                                            estimate, and again at 8.0 ns, with 49 cells
+                                                                more
+   ========================  =========  ==========  ==========  ==============================================
+
+The joined ready path's gate and buffers already sit at the pins of the target
+stream's centre, where the placer puts them (wires are 1% of its delay), so no
+placement constraint is added for it.
+
+Implementation
+^^^^^^^^^^^^^^
+
+Two settings of ``gsp_125`` differ from those of ``gsp``. The period is set
+by the sub-make, and ``flow/gsp_125.tcl``, which the flow reads after
+``flow/settings.tcl``, holds the other. Each was judged at placement or global
+route against the measured classes.
+
+.. table::
+
+   ==============================  ==========  ===========  ==============================================
+   setting                         ``gsp``     ``gsp_125``  reason
+   ==============================  ==========  ===========  ==============================================
+   core period (constraints and    8.695 ns    8.0 ns       the speed grade
+   synthesis)
+   record queue fill               80%         75%          at 8.0 ns the placement's repair fills the top
+   (``queue_fill``)                                         rows of the queue regions more, and global
+                                                            routing left one edge at the top of lane 3's
+                                                            first region a track over its capacity (run
+                                                            31). At 75% each region is two rows taller
+   ==============================  ==========  ===========  ==============================================
+
+Everything else is that of ``gsp``: the floorplan, the macro and pin placement
+and the power grid, the scan swap and the stitch by location (seven core
+chains of 678 and 679 flops, the 36 frame status flops among them from the
+start, and one register chain of 89), the clock tree settings, the repair
+margins of 0.05 ns for setup and 0.1 ns for hold, the routing adjustments and
+the ECO stage. The flow times with the kit's Liberty, whose standard cells
+(revision 0.1.4) are 3 to 5% slower than the platform's copy (revision 0.1.3)
+that the sign-off reads, so the flow's slack is the lower of the two.
+
+Bench phases
+^^^^^^^^^^^^
+
+At 8.0 ns the register clock, 40 ns, is exactly five core periods. Each bench
+run therefore holds one phase between the clocks, set by its seed: the register
+clock rises (1.1 + 3.7 x (seed mod 9)) mod 8.0 ns after a core clock edge. At
+8.695 ns the phase drifts through the whole period in every run. The sign-off's
+bench takes at most twelve runs, which the list of release 1.2 fills: nine runs
+at seed 1 (4.8 ns) and ``both_resets`` at seeds 3 (4.2 ns) and 5 (3.6 ns). The
+speed grade adds 22 seeded runs on the patched RTL at 8.0 ns in the project's
+own phase check (``make g125-phases``, listed in
+``tests/speed_grade_runs.txt``), which take the register-port accesses
+(``tables``, ``settings``, ``backpressure``) and the three reset runs to the
+phases 0.5, 1.1, 3.0, 6.7, 7.3 and 7.9 ns.
+
+Two of them fail: ``settings`` at seed 2 (0.5 ns) and ``backpressure`` at seed
+4 (7.9 ns) stop at the bench's watchdog. Both runs place a register access at a
+chosen core edge (the collision walk that follows ``settings`` and the frame
+status edge walk of ``backpressure``), and the bench first waits for a register
+edge that lies more than 0.5 ns from every core edge. At a fixed phase within
+0.5 ns of a core edge that edge never comes. What this leaves uncovered at 8.0
+ns: register accesses placed at a chosen core edge, with the register clock
+within 0.5 ns of a core edge. Unplaced register accesses, table reads and
+writes, and both resets are covered at every phase of the list.
 
 Finishing
 ---------
