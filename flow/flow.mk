@@ -171,14 +171,15 @@ HANDOFF_LOGS := $(HANDOFF_DIR)/check_lef.log $(foreach mode,$(HANDOFF_MODES), \
     $(HANDOFF_DIR)/check_sdc_$(mode)_$(corner).log))
 
 # $(call check_sdc,MODE,CORNER,SDC,LOG)
-check_sdc = CORNER=$(2) SDC=$(3) NETLIST=$(HANDOFF_DIR)/gsp.v SPEF=$(HANDOFF_DIR)/gsp_$(2).spef \
+# The copy is read without CORE_PERIOD_NS, as a chip reads it.
+check_sdc = env -u CORE_PERIOD_NS CORNER=$(2) SDC=$(3) NETLIST=$(HANDOFF_DIR)/gsp.v SPEF=$(HANDOFF_DIR)/gsp_$(2).spef \
     PORTS=$(HANDOFF_DIR)/ports_$(1)_$(2).txt $(STA) $(STA_FLAGS) scripts/check_sdc.tcl </dev/null >$(4) 2>&1
 
 # Each bad input must fail the constraint check on the rule after the colon: a port that the
-# netlist lacks, the sign-off SDC, which reaches outside the views, and a copy whose stream
-# input budget is looser than sign-off's.
+# netlist lacks, the sign-off SDC, which reaches outside the views, a copy whose stream input
+# budget is looser than sign-off's, and a copy that takes the core period from the environment.
 HANDOFF_BAD := tests/cases/own/handoff_unmatched.sdc:not.found $(FUNC_SDC):reaches.outside \
-    $(HANDOFF_DIR)/bad/budget.sdc:above.the.sign-off
+    $(HANDOFF_DIR)/bad/budget.sdc:above.the.sign-off $(HANDOFF_DIR)/bad/period.sdc:reaches.outside
 
 $(HANDOFF_DIR)/checks.txt: $(HANDOFF_VIEWS) $(SYNTH_NETLIST) $(HANDOFF_CHECKS)
 	rm -f $@ $@.new
@@ -201,6 +202,7 @@ $(HANDOFF_DIR)/checks.txt: $(HANDOFF_VIEWS) $(SYNTH_NETLIST) $(HANDOFF_CHECKS)
 	grep -h -E '^check_(lef|liberty|sdc) PASS' $(HANDOFF_LOGS) >>$@.new
 	test $$(grep -c '^check_' $@.new) -eq 9 || { echo "FAIL handoff: a view check left no verdict"; exit 1; }
 	tclsh tests/cases/own/break_inputs.tcl budget $(HANDOFF_DIR)/gsp_func_slow.sdc $(HANDOFF_DIR)/bad/budget.sdc
+	tclsh tests/cases/own/break_inputs.tcl period $(HANDOFF_DIR)/gsp_func_slow.sdc $(HANDOFF_DIR)/bad/period.sdc
 	for case in $(HANDOFF_BAD); do \
 	    sdc=$${case%%:*}; rule=$${case##*:}; log=$(HANDOFF_DIR)/bad/$$(basename $$sdc .sdc).log; \
 	    if $(call check_sdc,func,slow,$$sdc,$$log); then \

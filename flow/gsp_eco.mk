@@ -118,8 +118,13 @@ ECO_KEEP := $(addprefix -o $(ECO_LAYOUT_DIR)/,gsp.odb gsp.def gsp.v gsp.gds inpu
 lef_same = diff <(grep -v '^\#' $(1)) <(grep -v '^\#' $(2))
 
 # A copy of the ECO's LEF with one pin rectangle shifted must fail the comparison.
-$(ECO_HANDOFF_DIR)/lef_compare.txt: $(ECO_LAYOUT_DIR)/gsp.gds $(HANDOFF_DIR)/checks.txt FORCE
+# The sub-make redoes the views only when their content stamp changes, and the comparison follows
+# the two LEFs, so a finished build does neither again.
+.PHONY: eco-handoff-views
+eco-handoff-views: $(ECO_LAYOUT_DIR)/gsp.gds $(HANDOFF_DIR)/checks.txt
 	$(MAKE) $(ECO_KEEP) handoff FINAL_DIR=$(ECO_LAYOUT_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR)
+
+$(ECO_HANDOFF_DIR)/lef_compare.txt: $(ECO_HANDOFF_DIR)/checks.txt $(HANDOFF_DIR)/gsp.lef
 	@$(call lef_same,$(HANDOFF_DIR)/gsp.lef,$(ECO_HANDOFF_DIR)/gsp.lef) >$(ECO_HANDOFF_DIR)/lef_diff.txt \
 	    || { echo "FAIL handoff: the ECO's LEF differs from release 1.1's beyond its header"; \
 	        head -n 20 $(ECO_HANDOFF_DIR)/lef_diff.txt; exit 1; }
@@ -130,7 +135,8 @@ $(ECO_HANDOFF_DIR)/lef_compare.txt: $(ECO_LAYOUT_DIR)/gsp.gds $(HANDOFF_DIR)/che
 	    echo "lef_compare fails on the bad input $(ECO_HANDOFF_DIR)/bad/shifted.lef"; } | tee $@
 
 .PHONY: eco-handoff
-eco-handoff: $(ECO_HANDOFF_DIR)/lef_compare.txt
+eco-handoff: eco-handoff-views
+	$(MAKE) $(ECO_HANDOFF_DIR)/lef_compare.txt
 
 .PHONY: eco-all
 eco-all: eco-synth eco-layout eco-frozen eco-handoff

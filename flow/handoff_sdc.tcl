@@ -38,6 +38,20 @@ if {[regsub $tree_switch $text {set_propagated_clock [all_clocks]} text] != 1} {
     error "$sdc: no single switch of the propagated clocks on ::clock_tree_built"
 }
 
+# core period as a number
+# The constraints take the core period from the environment, which a chip's session doesn't set, so
+# the copy carries the period in effect here.
+set period_switch {# The core period is [^\n]*\n(#[^\n]*\n)*if \{\[info exists ::env\(CORE_PERIOD_NS\)\]\} \{\n[^\n]*\n\} else \{\n[^\n]*\n\}}
+if {[regexp {CORE_PERIOD_NS} $text]} {
+    set period [regsub {0+$} [format %.3f [get_property [get_clocks core_clk] period]] {}]
+    if {[string index $period end] eq "."} {
+        append period 0
+    }
+    if {[regsub $period_switch $text "set core_period $period" text] != 1} {
+        error "$sdc: no single switch of the core period on CORE_PERIOD_NS"
+    }
+}
+
 # port delays as numbers
 # Sign-off counts each budget from the clock arrival at the register nearest the mean, with the
 # late arrival for a launch and the early one for a capture. The copy carries both arrivals of
@@ -85,7 +99,7 @@ foreach line [split $text \n] {
         lappend result "$command -clock $clock -$side \[expr {$budget $term}\] $ports"
         continue
     }
-    if {[regexp {arrival|clock_tree_built|/opt/|\msource\M} $line]} {
+    if {[regexp {arrival|clock_tree_built|/opt/|\msource\M|::env} $line]} {
         error "$sdc: line not understood: $line"
     }
     lappend result $line

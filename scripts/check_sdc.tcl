@@ -14,7 +14,7 @@ close $file
 set number 0
 foreach line $lines {
     incr number
-    if {[regexp {\msource\M|/opt/|at_mean_arrival|mean_clock_arrival|clock_tree_built} $line]} {
+    if {[regexp {\msource\M|/opt/|at_mean_arrival|mean_clock_arrival|clock_tree_built|::env} $line]} {
         fail "sdc: $name line $number reaches outside the hand-off views: [string trim $line]"
     }
 }

@@ -1,6 +1,6 @@
 lassign $argv kind input output
 if {$output eq ""} {
-    puts stderr "usage: tclsh break_inputs.tcl chain|reset|gates|rows|weak|budget|activity|queue INPUT OUTPUT"
+    puts stderr "usage: tclsh break_inputs.tcl chain|reset|gates|rows|weak|budget|period|activity|queue INPUT OUTPUT"
     exit 2
 }
 
@@ -87,6 +87,15 @@ switch -- $kind {
             exit 1
         }
         puts "broken: $count stream input budgets cut to 3.0 ns"
+    }
+    period {
+        # hand-off SDC that takes the core period from the environment again
+        set switch "if {\[info exists ::env(CORE_PERIOD_NS)\]} {\n    set core_period \$::env(CORE_PERIOD_NS)\n} else {\n    set core_period \\1\n}"
+        if {[regsub -line {^set core_period (\S+)$} $text $switch text] != 1} {
+            puts stderr "no single core period line found"
+            exit 1
+        }
+        puts "broken: the core period taken from CORE_PERIOD_NS"
     }
     activity {
         # every second net left out of the activity
