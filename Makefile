@@ -84,24 +84,26 @@ early: $(EARLY_INPUT) $(FUNC_SDC) $(SHIFT_SDC)
 signoff-ci:
 	signoff run signoff/gsp.toml --only $(CI_CHECKS) --out build/signoff/ci
 
-# The whole run and the project's own checks run on the layout of release 1.1 and on the ECO's, and
-# any one failing fails the target.
-signoff: all final chip-sources eco-all
+# The whole run and the project's own checks run on the layout of release 1.1, on the ECO's and on
+# the speed grade's, and any one failing fails the target.
+signoff: all final chip-sources eco-all g125-all
 	status=0; \
 	signoff run signoff/gsp.toml --out build/signoff/gsp || status=1; \
 	$(MAKE) -k own OWN_STAGE=final || status=1; \
 	signoff run signoff/gsp_eco.toml --out build/signoff/gsp_eco || status=1; \
 	$(MAKE) -k eco-own eco-test || status=1; \
+	signoff run signoff/gsp_125.toml --out build/signoff/gsp_125 || status=1; \
+	$(MAKE) -k g125-own g125-phases || status=1; \
 	exit $$status
 
 # landing
 .PHONY: all ci ci-flow clean
-all: synth $(FLOW_TARGETS) equiv chip-sources eco-all
+all: synth $(FLOW_TARGETS) equiv chip-sources eco-all g125-all
 
 ci-flow: $(FLOW_CI_TARGETS) equiv
 
 ci: signoff-ci own-collision own-queue-checks own-reset ci-flow early eco-signoff-ci eco-proof eco-proof-test \
-    eco-bench-test
+    eco-bench-test g125-ci
 
 clean:
 	rm -rf $(BUILD) build/signoff
