@@ -12,6 +12,9 @@ specification and the change, and added Q1 to Q7. The grouped queue write of
 run 21, a power change after release 1.0, was reviewed in the same way and
 added G1 to G5. The frame status register of release 1.2 was reviewed against
 the requirements, the plan and the changed specification, and added S1 to S4.
+The closure plan of the 125 MHz speed grade was reviewed against the
+requirements, the plan's section and the classes measured on the layout of
+release 1.2 at 8.0 ns, and added T1 to T5.
 Each row gives the failing
 case, its severity, the fix now in the specification, and the testbench run or
 layout run that covers it. The testbench runs are named by their ``+test``
@@ -190,4 +193,33 @@ value.
          beat, so a partial-load run clocks 30 flops to            an active record. The sample gate keeps             the gates, and the power runs of
          add 0, and the power limit is already missed              ``rec_out_tvalid``, so that ``rec_out_tready``      the ECO's layout (run 27)
                                                                    reaches no clock gate enable
+   T1    The hand-off constraints of ``gsp_125`` kept    serious   The copy carries the period in effect as a number   ``make g125-handoff``: the
+         the switch that takes the core period from the            (``set core_period 8.0``) and stops on any other    constraint check of the four
+         environment, so a chip's session, which sets              line that reads the environment. The constraint     copies, and the bad input
+         no ``CORE_PERIOD_NS``, timed the speed grade              check reads each copy without ``CORE_PERIOD_NS``    ``bad/period.sdc``, which fails
+         at 8.695 ns                                               and fails on such a line
+   T2    A layout implemented afresh differs from        moderate  The comparison takes every line but comments and    ``make g125-handoff``, whose
+         release 1.2's LEF in 4,886 lines, every one an            the pins' antenna figures, and counts the antenna   comparison passes and fails on a
+         antenna figure of a pin, so a comparison of               lines that differ. The speed grade keeps its own    LEF with one pin shifted
+         every line fails on any fresh layout                      figures, which the chip's antenna check needs
+   T3    ``make signoff`` and CI left ``gsp_125`` out,   moderate  ``make signoff`` builds ``gsp_125`` and runs its    the release run of ``make
+         and the plan gave no power for it, which                  whole sign-off, its own checks and the phase        signoff``, and ``make ci``
+         misses the partial-load limit as release 1.2              check. CI runs the speed grade's bench, its flow
+         does                                                      to placement with the proofs and the early
+                                                                   sign-off. The plan gives its three loads and the
+                                                                   open miss
+   T4    Two seeded runs could never pass: the           moderate  The list takes ``settings``, ``backpressure`` and   ``make g125-phases``: 31 of 34
+         collision walk of ``settings`` at seed 2 (0.5             the three reset runs to all six new phases, 34      runs pass, and the three misses
+         ns) and the status edge walk of                           runs. The failing runs stay in as listed misses,    are listed in ``signoff/pending``
+         ``backpressure`` at seed 4 (7.9 ns) wait for a            ``backpressure`` at seed 6 among them, which stops
+         register edge more than 0.5 ns from every core            on the bench's own precondition, and the plan says
+         edge. The reset runs did not reach the six                what stays uncovered
+         phases that the plan claimed
+   T5    The plan said that synthesis at 8.0 ns let the  minor     The class is restated from the speed grade's        ``make timing-classes`` on the
+         joined ready paths clear the hold margin                  layout. The flow times a port path against the      layout of ``gsp_125`` with the
+         unbuffered. The layout of ``gsp_125`` still               reference register's late arrival at launch and     sign-off's extraction (run 34)
+         has hold buffers on both, because the flow                early arrival at capture, about 0.19 ns of setup
+         times them with 0.19 ns of setup and 0.09 ns              and 0.09 ns of hold that sign-off does not see, so
+         of hold pessimism that sign-off removes                   hold repair buffers the paths. Sign-off meets them
+                                                                   with the buffers, and no setting changed
    ====  ==============================================  ========  ==================================================  ==================================

@@ -1045,12 +1045,16 @@ the fast corner) and the shift mode (+15.05 ns) do not change.
    ========================  =========  ==========  ==========  ==============================================
    class                     endpoints  worst (ns)  total (ns)  cause and answer
    ========================  =========  ==========  ==========  ==============================================
-   joined ready,             1          -0.032      -0.032      Hold repair at 8.695 ns buffered the port to
-   ``rec_in_tvalid`` to                                         port path to its 0.1 ns margin with three
-   ``tgt_tready``                                               buffers, and setup repair added one. Synthesis
-                                                                at 8.0 ns sizes the gate for the 0.74 ns
-                                                                budget, and the path's own delay at the fast
-                                                                corner then clears the hold margin unbuffered
+   joined ready,             1          -0.032      -0.032      The flow times a port path against the
+   ``rec_in_tvalid`` to                                         reference register's late arrival at launch
+   ``tgt_tready``                                               and its early arrival at capture, without
+                                                                removing their common part: about 0.19 ns of
+                                                                setup and 0.09 ns of hold that sign-off does
+                                                                not see. Hold repair therefore buffered the
+                                                                path to its 0.1 ns margin, and setup repair
+                                                                added a buffer. Synthesis at 8.0 ns and the
+                                                                flow's setup repair against the 0.74 ns budget
+                                                                answer it
    register paths with       0          +0.144      0           Synthesis at 8.0 ns. At 8.695 ns it reached
    less than 0.695 ns of                                        its aim with 0.10 ns to spare by its own
    slack at 8.695 ns                                            estimate, and again at 8.0 ns, with 49 cells
@@ -1101,21 +1105,27 @@ clock rises (1.1 + 3.7 x (seed mod 9)) mod 8.0 ns after a core clock edge. At
 8.695 ns the phase drifts through the whole period in every run. The sign-off's
 bench takes at most twelve runs, which the list of release 1.2 fills: nine runs
 at seed 1 (4.8 ns) and ``both_resets`` at seeds 3 (4.2 ns) and 5 (3.6 ns). The
-speed grade adds 22 seeded runs on the patched RTL at 8.0 ns in the project's
+speed grade adds 34 seeded runs on the patched RTL at 8.0 ns in the project's
 own phase check (``make g125-phases``, listed in
-``tests/speed_grade_runs.txt``), which take the register-port accesses
-(``tables``, ``settings``, ``backpressure``) and the three reset runs to the
-phases 0.5, 1.1, 3.0, 6.7, 7.3 and 7.9 ns.
+``tests/speed_grade_runs.txt``). They take ``tables``, ``reg_reset``,
+``core_reset`` and ``both_resets`` to each of the phases 0.5, 1.1, 3.0, 6.7, 7.3
+and 7.9 ns, ``settings`` to all six but 4 (7.9 ns) and ``backpressure`` to all
+six but 2 (0.5 ns).
 
-Two of them fail: ``settings`` at seed 2 (0.5 ns) and ``backpressure`` at seed
-4 (7.9 ns) stop at the bench's watchdog. Both runs place a register access at a
-chosen core edge (the collision walk that follows ``settings`` and the frame
-status edge walk of ``backpressure``), and the bench first waits for a register
-edge that lies more than 0.5 ns from every core edge. At a fixed phase within
-0.5 ns of a core edge that edge never comes. What this leaves uncovered at 8.0
-ns: register accesses placed at a chosen core edge, with the register clock
-within 0.5 ns of a core edge. Unplaced register accesses, table reads and
-writes, and both resets are covered at every phase of the list.
+Three of them fail, and stay in the list. ``settings`` at seed 2 (0.5 ns) and
+``backpressure`` at seed 4 (7.9 ns) stop at the bench's watchdog. Both place a
+register access at a chosen core edge (the collision walk that follows
+``settings`` and the frame status edge walk of ``backpressure``), and the bench
+first waits for a register edge that lies more than 0.5 ns from every core
+edge, which never comes at a fixed phase within 0.5 ns of a core edge.
+``backpressure`` at seed 6 (7.3 ns) stops on the bench's own condition that
+both FRAME_STATUS fields are away from 0 before its write check, which the
+frames of that seed do not meet. What stays uncovered at 8.0 ns: register
+accesses placed at a chosen core edge with the register clock within 0.5 ns of
+a core edge, and the frame status write check at 7.3 ns. Table reads and
+writes, register accesses that are not placed, and all three reset runs pass at
+every phase of the list. The project's reset, collision and queue checks run
+on the RTL at 8.695 ns alone.
 
 Finishing
 ---------
