@@ -976,7 +976,8 @@ synthesized from the same patched copy of the RTL as ``gsp_eco`` at an 8.0 ns
 core period and implemented afresh by the same floorplan, pin, macro, power
 grid, scan, clock tree, routing and finishing scripts, in ``build/gsp_125``.
 The outline, the pin positions and the pin order are those of release 1.2, so
-its LEF equals release 1.2's apart from its comment line. At four pixels a
+its LEF equals release 1.2's apart from comments and the pins' antenna
+figures, which follow each layout's own wiring. At four pixels a
 cycle it streams 500 Mpix/s, with the latencies of release 1.2: 9 record
 cycles and 5 drive cycles. The register clock stays at 25 MHz.
 
@@ -1054,7 +1055,9 @@ the fast corner) and the shift mode (+15.05 ns) do not change.
                                                                 path to its 0.1 ns margin, and setup repair
                                                                 added a buffer. Synthesis at 8.0 ns and the
                                                                 flow's setup repair against the 0.74 ns budget
-                                                                answer it
+                                                                answer it. In ``gsp_125`` the port buffers are
+                                                                sg13g2_buf_8 and sg13g2_buf_2 with one hold
+                                                                buffer between, 0.474 ns (run 34)
    register paths with       0          +0.144      0           Synthesis at 8.0 ns. At 8.695 ns it reached
    less than 0.695 ns of                                        its aim with 0.10 ns to spare by its own
    slack at 8.695 ns                                            estimate, and again at 8.0 ns, with 49 cells
@@ -1095,6 +1098,22 @@ margins of 0.05 ns for setup and 0.1 ns for hold, the routing adjustments and
 the ECO stage. The flow times with the kit's Liberty, whose standard cells
 (revision 0.1.4) are 3 to 5% slower than the platform's copy (revision 0.1.3)
 that the sign-off reads, so the flow's slack is the lower of the two.
+
+Result
+^^^^^^
+
+The layout of ``gsp_125`` (run 34) meets every limit of its sign-off at 8.0
+ns: +0.266 ns of setup at the slow corner, where the worst path is still the
+joined ready path from ``rec_in_tvalid`` to ``tgt_tready``, and +0.054 ns of
+hold at the fast corner. It streams 500 Mpix/s with a latency of 9 cycles and
+has 31,364 cells placed from 24,799 synthesized, at 56.4% utilization. Its own
+power check gives 29.64 mW of standard-cell power at full load, 13.63 mW
+(46.0%) at partial load and 2.02 mW (6.8%) idle, so partial load misses the
+limit of 40% as in release 1.2. The outline, the pins and their order equal
+release 1.2's, and the LEF equals release 1.2's in every line but comments and
+the pins' antenna figures, which follow each layout's own wiring. The hand-off
+constraints carry the core period as a number, so a chip's session reads 8.0
+ns without setting ``CORE_PERIOD_NS``.
 
 Bench phases
 ^^^^^^^^^^^^

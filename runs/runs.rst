@@ -40,6 +40,11 @@ standard cells without filler, in um2.
    27   frame-status-eco  ECO, whole sign-off, PASS   +0.663   0      +0.093   0         0      547,167
    28   release-1.2       make signoff, clean clone   +0.663   0      +0.093   0         0      547,167
    29   release-1.2       release sign-off, PASS      +0.663   0      +0.093   0         0      547,167
+   30   speed-grade-125   release 1.2 timed at 8.0    -0.032   -0.03  +0.093   0         0      547,167
+   31   speed-grade-125   global route, stopped       +0.006   0      +0.034   1         \-     \-
+   32   speed-grade-125   routed, extracted, GDS      +0.069   0      +0.026   0         0      \-
+   33   speed-grade-125   whole sign-off, FAIL        +0.266   0      +0.054   0         0      547,541
+   34   speed-grade-125   whole sign-off, PASS        +0.266   0      +0.054   0         0      547,541
    ===  ================  ==========================  =======  =====  =======  ========  =====  =======
 
 Runs 1 to 5, 8, 10, 11 and 17 give the flow's own timing, on placement estimates before
@@ -51,6 +56,11 @@ the frame status ECO of release 1.2 on the layout of runs 21 to 24. Run 25 faile
 the added cells, run 26 passed with a clock slew 0.2 ps inside its limit, and run 27, after a
 buffer under the sample gate, passed and recorded its figures. Runs 28 and 29 are the release
 runs of release 1.2, with the figures of ``gsp_eco``; their ``gsp`` runs gave those of run 22.
+Runs 30 to 34 are those of ``gsp_125``, the 125 MHz speed grade of release 1.3, all at an 8.0
+ns core period. Run 30 times the layout of release 1.2 with its sign-off's parasitics, runs 31
+and 32 give the flow's own timing (run 31 after the clock tree, where it stopped at global
+route), and runs 33 and 34 are whole sign-off runs, of which run 33 failed only for want of a
+recorded row and run 34 recorded its figures.
 Run 14 checks the static drop alone on the layout of runs 11 to 13, fed at the
 crossings of the chip grid given in the integration notes.
 The overflow of run 7 counts the gcell edges that its global route left
@@ -60,14 +70,15 @@ one of 20,399 cells, runs 8 to 15 from one of 21,890 cells and run 16 from one
 of 24,182 cells, with the record queue, and runs 17 to 20 from the same netlist.
 Runs 21 to 24 are built from one of 24,498 cells, with the queue's write
 groups, and runs 25 to 27 from that layout and the patched copy's netlist of 24,750 cells.
-``signoff.csv`` holds the main figures of run 22 for ``gsp`` and of run 27 for ``gsp_eco``,
-written by the sign-off command's ``--record``.
+Runs 31 to 34 are built from the patched copy synthesized at 8.0 ns, 24,799 cells.
+``signoff.csv`` holds the main figures of run 22 for ``gsp``, of run 27 for ``gsp_eco`` and of
+run 34 for ``gsp_125``, written by the sign-off command's ``--record``.
 
 The pictures ``sram-clock-lift.png``, ``first-route.png``,
 ``eco-hold-margin.png``, ``route-congestion.png``, ``rtl-freeze.png``,
-``queue-placement.png``, ``queue-groups.png`` and ``frame-status-eco-layout.png``
-show the layouts of runs 2, 3, 4, 8, 11, 17 (the layout of run 18), 21 (the layout
-of run 22) and 27. They are drawn from each run's DEF by ``flow/picture.tcl``, and
+``queue-placement.png``, ``queue-groups.png``, ``frame-status-eco-layout.png`` and
+``speed-grade-125.png`` show the layouts of runs 2, 3, 4, 8, 11, 17 (the layout of run 18),
+21 (the layout of run 22), 27 and 32 (the layout of runs 33 and 34). They are drawn from each run's DEF by ``flow/picture.tcl``, and
 ``frame-status-eco.png``, the part of the layout of run 27 with the added cells
 highlighted, by ``flow/eco_picture.tcl``. Each is scaled to 1000 pixels wide with
 64 colours by ImageMagick (``convert -resize 1000x -colors 64``).
