@@ -47,6 +47,13 @@ include signoff/own.mk
 include flow/gsp_eco.mk
 include flow/gsp_125.mk
 
+# hand-off views of every release
+# At the top, make handoff also writes the views of releases 1.2 and 1.3, whose sub-makes write
+# their own under their own HANDOFF_DIR.
+ifeq ($(HANDOFF_DIR),build/gsp/handoff)
+handoff: eco-handoff g125-handoff
+endif
+
 # equivalence
 # The flow names its last netlist in FLOW_NETLIST. The proof then covers that netlist against the RTL.
 FLOW_NETLIST ?= $(SYNTH_NETLIST)

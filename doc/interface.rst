@@ -15,7 +15,7 @@ Ports
    =================  ===  =====  ========  ==============================================
    port               dir  width  clock     use
    =================  ===  =====  ========  ==============================================
-   core_clk           in   1      none      core clock, 115 MHz
+   core_clk           in   1      none      core clock, 115 MHz (125 MHz in ``gsp_125``)
    core_rst_n         in   1      async     core reset, active low
    reg_clk            in   1      none      register port clock, 25 MHz
    reg_rst_n          in   1      async     register port reset, active low

@@ -226,12 +226,17 @@ signoff-run: final
 CHECK_FLOORPLAN = PLACED_DEF=$(1) FLOORPLAN_DEF=$(FLOORPLAN_DIR)/gsp.def \
     $(OPENROAD) $(OPENROAD_FLAGS) scripts/check_floorplan.tcl
 
+# The check's verdict is a file, so a finished build does not check again.
 .PHONY: check-floorplan check-floorplan-test
-check-floorplan: $(PLACE_DIR)/gsp.def $(FLOORPLAN_DIR)/gsp.def
+check-floorplan: $(CHECK_DIR)/check_floorplan.txt
+
+$(CHECK_DIR)/check_floorplan.txt: $(PLACE_DIR)/gsp.def $(FLOORPLAN_DIR)/gsp.def scripts/check_floorplan.tcl \
+        flow/settings.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(CHECK_DIR)
+	rm -f $@
 	$(call CHECK_FLOORPLAN,$<) >$(CHECK_DIR)/check_floorplan.log 2>&1 \
 	    || { grep -E '^(FAIL|check_floorplan|Error)' $(CHECK_DIR)/check_floorplan.log; exit 1; }
-	grep -E '^check_floorplan' $(CHECK_DIR)/check_floorplan.log
+	grep -E '^check_floorplan' $(CHECK_DIR)/check_floorplan.log | tee $@
 
 # Each broken copy of the placed DEF must fail the check on the rule named after the colon, and
 # the copy with two lanes' queue flops exchanged on the queue rule.
