@@ -45,6 +45,8 @@ standard cells without filler, in um2.
    32   speed-grade-125   routed, extracted, GDS      +0.069   0      +0.026   0         0      \-
    33   speed-grade-125   whole sign-off, FAIL        +0.266   0      +0.054   0         0      547,541
    34   speed-grade-125   whole sign-off, PASS        +0.266   0      +0.054   0         0      547,541
+   35   release-1.3       make signoff, clean clone   +0.266   0      +0.054   0         0      547,541
+   36   release-1.3       release sign-off, PASS      +0.266   0      +0.054   0         0      547,541
    ===  ================  ==========================  =======  =====  =======  ========  =====  =======
 
 Runs 1 to 5, 8, 10, 11 and 17 give the flow's own timing, on placement estimates before
@@ -60,7 +62,8 @@ Runs 30 to 34 are those of ``gsp_125``, the 125 MHz speed grade of release 1.3, 
 ns core period. Run 30 times the layout of release 1.2 with its sign-off's parasitics, runs 31
 and 32 give the flow's own timing (run 31 after the clock tree, where it stopped at global
 route), and runs 33 and 34 are whole sign-off runs, of which run 33 failed only for want of a
-recorded row and run 34 recorded its figures.
+recorded row and run 34 recorded its figures. Runs 35 and 36 are the release runs of release 1.3,
+with the figures of ``gsp_125``; their ``gsp`` and ``gsp_eco`` runs gave those of runs 22 and 27.
 Run 14 checks the static drop alone on the layout of runs 11 to 13, fed at the
 crossings of the chip grid given in the integration notes.
 The overflow of run 7 counts the gcell edges that its global route left

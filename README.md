@@ -19,11 +19,12 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 Release 1.2 (configuration `gsp_eco`, the frame status ECO on the layout of release 1.1) is the 115
 MHz block. Release 1.3 adds `gsp_125`, the same function synthesized and laid out afresh at 8.0 ns.
-Figures come from the whole sign-off of each (run 27 for release 1.2 and run 34 for release 1.3,
-which also wrote their rows of `runs/signoff.csv`) and from the project's own checks on the same
-layouts (`make eco-own`, `make g125-own`). Run 27 was made on the inputs of release 1.2 (commit
-69690d8) and run 34 on those of commit b6d0d14. Timing is at the slow corner (1.08 V, 125 C) with 5%
-OCV derates and extracted parasitics, and hold also at the typical and fast corners.
+Figures come from the release run of release 1.3, run 35, which is `make signoff` on a clean clone
+of commit 0a7deeb: its whole sign-off of each configuration and the project's own checks on each
+layout ([runs/release-1.3.rst](runs/release-1.3.rst)). They equal those of run 27 for release 1.2
+and run 34 for release 1.3, which wrote their rows of `runs/signoff.csv`. Timing is at the slow
+corner (1.08 V, 125 C) with 5% OCV derates and extracted parasitics, and hold also at the typical
+and fast corners.
 
 | target | specification | 115 MHz, release 1.2 | 125 MHz, release 1.3 |
 |---|---|---|---|
@@ -69,22 +70,23 @@ at 8.0 ns. SRAM power rests on the SRAMs' Liberty alone. All figures are estimat
 
 ## Status
 
-Release 1.3 is this commit. It adds `gsp_125`, the function of release 1.2 (the RTL
-of release 1.1 with the patches in `eco/`, ID 0x47535002) synthesized at 8.0 ns and laid out
-afresh by the same floorplan, pin, macro, power grid, scan and clock tree scripts in the outline
-and pins of release 1.2 ([runs/speed-grade-125.rst](runs/speed-grade-125.rst)). The constraints
-take the core period from `CORE_PERIOD_NS` and default to 8.695 ns; `gsp` and `gsp_eco` rebuild
-to the final DEFs of release 1.2, and their hand-off views stay byte for byte the same.
-`gsp_125` gives SIGNOFF PASS in run 34, which recorded its figures, and its own checks pass but
-for partial-load power. The release run, `make signoff` on a clean clone of this commit, and the
-release sign-off of `gsp_125` on its build are recorded after it.
+Release 1.3 is commit 0a7deeb. It adds `gsp_125`, the function of release 1.2 (the RTL of release
+1.1 with the patches in `eco/`, ID 0x47535002) synthesized at 8.0 ns and laid out afresh by the same
+floorplan, pin, macro, power grid, scan and clock tree scripts in the outline and pins of release
+1.2 ([runs/speed-grade-125.rst](runs/speed-grade-125.rst)). The constraints take the core period
+from `CORE_PERIOD_NS` and default to 8.695 ns. `make signoff` on a clean clone of 0a7deeb (run 35)
+rebuilt all three layouts and every view and gave SIGNOFF PASS for `gsp`, `gsp_eco` and `gsp_125`,
+each with `record` passing, and every figure above; the final DEFs of `gsp` and `gsp_eco` equal by
+checksum those built from the release 1.2 commit, and their hand-off views are byte for byte release
+1.2's. `signoff run signoff/gsp_125.toml --release` on that build (run 36) gave SIGNOFF PASS.
+Commits after 0a7deeb add only these records and the README lines that name them.
 The block is **not signed off**: the project's own power check fails on all three layouts, since
 partial load draws more than 40% of full load, and the sign-off command does not judge that
 check.
 
 Release 1.2 (commit 69690d8), release 1.1 (commit f9b7049) and release 1.0 (commit 365a9de) are
-rebuilt from their own commits, each in a clean clone beside the specification folder, with
-`git checkout 69690d8 && make signoff`, and likewise with f9b7049 and 365a9de.
+rebuilt from their own commits, each in a clean clone, with `git checkout 69690d8 && make
+signoff`, and likewise with f9b7049 and 365a9de.
 
 Closed:
 
