@@ -181,5 +181,6 @@ layouts beside it. Release 1.2's took 3 minutes 41 seconds. What moved it is
 the speed grade's part: its bench at 8.0 ns, its synthesis, floorplan and
 placement with the floorplan check and the equivalence proof, and the early
 sign-off of its placement, which took 1 minute 19 seconds on a built tree
-(``make g125-ci``). The run beside it slowed CI by an amount that was not
-measured, and CI stays well inside 20 minutes.
+(``make g125-ci``). On a clean clone of the commit that records this release,
+which changes only records, and with nothing beside it, ``make ci`` passed in 4
+minutes 10 seconds, well inside 20 minutes.
