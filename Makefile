@@ -46,6 +46,7 @@ include flow/flow.mk
 include signoff/own.mk
 include flow/gsp_eco.mk
 include flow/gsp_125.mk
+include flow/last_frame.mk
 
 # hand-off views of every release
 # At the top, make handoff also writes the views of releases 1.2 and 1.3, whose sub-makes write
