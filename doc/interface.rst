@@ -109,8 +109,11 @@ write. An unmapped address is acknowledged, ignores a write and reads 0.
    =============  ============  ======  =========================================
    address        name          access  contents
    =============  ============  ======  =========================================
-   0x0000         ID            R       0x47535002 (0x47535001 before release
-                                        1.2)
+   0x0000         ID            R       0x47535003 in ``gsp_125_meco`` from
+                                        release 1.4, 0x47535002 in ``gsp_eco``
+                                        and ``gsp_125`` (from release 1.2),
+                                        0x47535001 in ``gsp`` and before
+                                        release 1.2
    0x0001         COMMIT        RW      bit 0: commit pending. Writing 1 sets it
                                         and writing 0 clears it
    0x0002         CONTROL       RW      bit 0 arm, bit 1 force (staging)
@@ -122,6 +125,9 @@ write. An unmapped address is acknowledged, ignores a write and reads 0.
                                         23:16 -15 V, 31:24 end (staging)
    0x0008         FRAME_STATUS  R       21:0 active records of the frame, 31:24
                                         frame number (from release 1.2)
+   0x0009         LAST_FRAME    R       FRAME_STATUS as it stood before the
+                                        last frame start (from release 1.4, in
+                                        ``gsp_125_meco`` alone)
    0x1000-0x17FF  WAVE          RW      waveform table. Bits 8:0 are the word.
                                         Bits 10:9 name the lane of a read and
                                         are ignored by a write, which goes to
@@ -175,6 +181,32 @@ and the active field holds only the part of the next frame handed out so far,
 so the count of the frame just written back is lost. A host that needs the
 count of every frame therefore starts the next frame only after its read.
 
+LAST_FRAME is read-only, and a write to it is acknowledged and ignored. It has
+the fields of FRAME_STATUS, and bits 23:22 read 0. In ``gsp``, ``gsp_eco`` and
+``gsp_125`` the address 0x0009 is unmapped and reads 0.
+
+LAST_FRAME loads at the edge at which a beat handed out with ``rec_out_tuser``
+at 1 restarts FRAME_STATUS, which is the edge after that beat's handshake. At
+this load edge it takes the value that FRAME_STATUS held before the edge. When
+frame N + 1's first beat is handed out, LAST_FRAME therefore takes frame
+number N with frame N's whole active count, and it keeps them until frame
+N + 2's first beat is handed out. A read sampled at the load edge returns the
+values from before the edge, so FRAME_STATUS reads frame N with its whole
+count and LAST_FRAME reads frame N - 1. A core reset clears LAST_FRAME, and a
+register-port reset alone leaves it.
+
+With LAST_FRAME the host need not hold the next frame back. Once its DMA
+reports frame N written back, the host reads FRAME_STATUS first. Where the
+frame field equals N, the number of frames that the host has seen written back
+modulo 256, the active field is frame N's whole count. Where it is one ahead,
+frame N + 1 has started, and the host then reads LAST_FRAME, whose frame field
+is N and whose active field is frame N's whole count. A frame field of N + 1
+in LAST_FRAME means that frame N + 2 has started too, and frame N's count is
+lost. The reads must come in this order. Reading LAST_FRAME first loses frame
+N's count when frame N + 1 starts between the two reads, because LAST_FRAME
+then returns frame N - 1 and FRAME_STATUS only the started part of frame
+N + 1.
+
 Order where requests meet
 -------------------------
 
@@ -207,7 +239,24 @@ Order where requests meet
    with a register-port reset                       the reset is counted, and then follow the counting rule
    FRAME_STATUS read after a register-port reset    Both fields keep their count, and the beats handed out
    alone                                            during the reset are included
+   LAST_FRAME read at its load edge                 The read returns the value from before the edge, frame
+                                                    N - 1 where frame N + 1's first beat restarts the count.
+                                                    Reads sampled from the next edge on return frame N
+   LAST_FRAME read after a core reset, alone or     The read returns 0 until the first beat handed out with
+   with a register-port reset                       ``rec_out_tuser`` at 1 after the reset restarts the
+                                                    count. That edge loads frame number 0 and the active
+                                                    records handed out before the beat, none where it is
+                                                    the first beat after the reset
+   LAST_FRAME read after a register-port reset      The read returns the value from before the reset, or the
+   alone                                            frame that a restart during the reset loaded
+   FRAME_STATUS, then LAST_FRAME, with frame N + 1  FRAME_STATUS returns frame N with its whole count, and
+   starting between the reads                       LAST_FRAME returns frame N as well
+   LAST_FRAME, then FRAME_STATUS, with frame N + 1  LAST_FRAME returns frame N - 1 and FRAME_STATUS only the
+   starting between the reads                       started part of frame N + 1, so frame N's count is lost
    ===============================================  =========================================================
+
+The LAST_FRAME rows apply from release 1.4 to ``gsp_125_meco``, the only
+configuration with the register.
 
 Resets
 ------
@@ -217,17 +266,18 @@ and release after two edges of the reset's own clock. In test mode the reset
 pins reach the flops directly.
 
 A core reset alone clears the pipeline, the output slices, the frame set, the
-staging registers, commit, the coordinates and FRAME_STATUS. Beats accepted
-before it are lost, and the DMA must restart the frame. While ``core_rst_n`` is low and for
-two core cycles after it rises, ``rec_in_tready``, ``tgt_tready``,
-``rec_out_tvalid`` and ``drv_valid`` are 0. The register side takes no new
-request while it sees the core in reset. A request that was in progress when
-the core reset began is carried out after the reset ends and then
-acknowledged, so the host needs no retry. A read caught this way returns the
-register's value after the reset.
+staging registers, commit, the coordinates, FRAME_STATUS and LAST_FRAME. Beats
+accepted before it are lost, and the DMA must restart the frame. While
+``core_rst_n`` is low and for two core cycles after it rises,
+``rec_in_tready``, ``tgt_tready``, ``rec_out_tvalid`` and ``drv_valid`` are 0.
+The register side takes no new request while it sees the core in reset. A
+request that was in progress when the core reset began is carried out after
+the reset ends and then acknowledged, so the host needs no retry. A read
+caught this way returns the register's value after the reset.
 
 A register-port reset alone lowers ``reg_ack`` at once and leaves the core
-running, FRAME_STATUS included. An access that the core had not issued when it saw the request fall
-is dropped, and one that it had issued completes in the tables but is not
-acknowledged. ``reg_rdata`` has no reset and holds its last value. After the
-reset ends the host may start a new access at once.
+running, FRAME_STATUS and LAST_FRAME included. An access that the core had not
+issued when it saw the request fall is dropped, and one that it had issued
+completes in the tables but is not acknowledged. ``reg_rdata`` has no reset
+and holds its last value. After the reset ends the host may start a new access
+at once.

@@ -1143,8 +1143,173 @@ frames of that seed do not meet. What stays uncovered at 8.0 ns: register
 accesses placed at a chosen core edge with the register clock within 0.5 ns of
 a core edge, and the frame status write check at 7.3 ns. Table reads and
 writes, register accesses that are not placed, and all three reset runs pass at
-every phase of the list. The project's reset, collision and queue checks run
-on the RTL at 8.695 ns alone.
+every phase of the list.
+
+The project's reset, collision and queue checks also run on the patched RTL at
+8.0 ns (``make g125-own``), at the phase of seed 1 (4.8 ns), and each fails on
+its bad input there (``make g125-rtl-test``). The collision probe finds every
+kind of meeting at 8.0 ns, as at 8.695 ns. Its walk places no meeting at
+seeds 2 and 4, for the reason above, and since an offset moves only the frame
+start, no seed or offset brings a placed meeting within 0.5 ns of a core edge.
+The queue checks count no violation, but ``backpressure`` at seed 1 stops on
+the bench's own FRAME_STATUS condition, as at seed 6, so the check fails. The
+random stream of that run depends on the order in which the simulator runs
+the bench's processes at one core edge. The sign-off's simulator passes it as
+the sign-off builds it, and fails it in the same way with one passive probe
+module compiled beside it.
+
+Spare pool
+----------
+
+From release 1.4 the layout of ``gsp_125`` carries a pool of spare cells, so
+that a later function change can be made in the metal and via layers alone
+(Metal-only ECO). A spare serves the ECO plan, not the function. No spare
+drives a functional net, and the RTL, the constraints and the bench of
+``gsp_125`` are those of release 1.3. The pool is added in the placement
+stage, after the first global placement and before the scan stitch, and only
+where the settings ask for it (``flow/gsp_125.tcl``), so ``gsp`` and
+``gsp_eco`` have no spares. Every spare's name starts with ``spare_``.
+
+The pool has two parts:
+
+* The coverage pool is a set of clusters spread over the standard-cell area,
+  so that every placed standard cell outside the record queue regions lies
+  within 150 um of a cluster's centre. No cluster lies over a macro, a
+  keep-out or a queue region. The queue regions hold plain storage that a
+  metal-only change would not rewire, and a cluster there would lift a
+  region's fill above 75% (review case M5).
+* The register pool lies beside the register file and the frame status logic
+  (the cells of ``u_regs`` and ``u_frame_status``). It is sized for one added
+  32-bit register with its read path, the usual change to a register block:
+  32 flops behind four clock gates of 8 flops each, a mux2 for each read data
+  bit, and buffers and delay cells for the select's fan-out and for repair.
+
+.. table:: Spare pool
+
+   ==========  =====================  =====
+   pool        master                 cells
+   ==========  =====================  =====
+   cluster     sg13g2_sdfrbpq_1       4
+   cluster     sg13g2_slgcp_1         1
+   cluster     sg13g2_inv_1           3
+   cluster     sg13g2_nand2_1         3
+   cluster     sg13g2_nor2_1          2
+   cluster     sg13g2_a21oi_1         2
+   cluster     sg13g2_o21ai_1         2
+   cluster     sg13g2_mux2_1          1
+   cluster     sg13g2_xor2_1          1
+   cluster     sg13g2_buf_2           2
+   cluster     sg13g2_dlygate4sd3_1   2
+   cluster     sg13g2_tielo           5
+   cluster     sg13g2_tiehi           1
+   register    sg13g2_sdfrbpq_1       32
+   register    sg13g2_slgcp_1         4
+   register    sg13g2_mux2_1          32
+   register    sg13g2_buf_2           8
+   register    sg13g2_dlygate4sd3_1   8
+   register    sg13g2_tielo           19
+   register    sg13g2_tiehi           4
+   ==========  =====================  =====
+
+The cluster rows give the cells of one cluster, 29 in all, and the register
+rows the whole register pool, 107 cells.
+
+Every spare input is tied through a tie cell of its own cluster or of the
+register pool, and no tie cell drives more than 8 inputs, the kit's fanout
+limit. D, the clock gate's GATE and every combinational input are tied low,
+and the flops' RESET_B is tied high. Spare outputs are left open. A cluster
+thus ties 39 inputs low on five sg13g2_tielo and 4 reset pins high on one
+sg13g2_tiehi, and the register pool ties 148 inputs low on 19 and 32 reset
+pins high on four.
+
+Each spare clock gate has its CLK on the core clock net, as a sink of the core
+tree, its GATE tied low and its SCE on ``scan_en``. Its GCLK clocks the four
+flops of its cluster, or eight flops of the register pool. The spare flops
+have SCE on ``scan_en`` and are stitched into the seven core chains by location
+like every other flop, with the chains balanced within one flop. In the
+functional mode the spare gates stay closed, so the spare flops take no clock
+edge. In the shift mode SCE opens the gates, and the spare flops shift with
+their chains.
+
+The spare combinational cells and the ties carry ``dont_touch``, so that
+repair and resizing leave them. The spare flops and clock gates stay free,
+because the tree builder rewires their clock pins and stops on a sink with
+``dont_touch``, and the flow's move of single-gate buffer strings rewires CLK
+and GCLK again (review case M3). The kit's Liberty already keeps the clock gate
+out of resizing.
+
+The queue regions hold no spare, and with the pool in they keep the speed
+grade's fill of 75% or less, judged at the first global route.
+
+From the cell sizes in the kit's LEF, a cluster takes 500.77 um2 and the
+register pool 3,106.25 um2, of which the spare flops are 254.02 um2 and
+2,032.13 um2. These are estimates from the cell sizes, not placed figures. The
+placed pool of run XX has XX clusters and XX cells, XX of them flops, with
+XX um2 of cells, XX% of the placed cells. The seven core chains hold XX and XX
+flops. At the typical corner the pool adds XX mW at full load, XX mW at
+partial load and XX mW idle, so partial load is XX% of full load.
+
+Metal-only ECO
+--------------
+
+Release 1.4 adds the register LAST_FRAME to the layout of ``gsp_125`` in the
+metal and via layers alone, as a configuration of its own, ``gsp_125_meco``.
+The interface specification gives the register, its load edge and the host's
+read order. The RTL change is a third patch in ``eco/``, on top of release
+1.2's two, and make applies all three to a copy. It adds the register
+``u_frame_status.last_frame`` (bits 21:0 and 31:24, 30 flops) behind a clock
+gate of its own, enabled by ``resetting | handed & handed_first`` and reset by
+``rst_n``, a read multiplexer term for address 0x0009 in ``gsp_regs``, and the
+ID 0x47535003. This structure was chosen so that the change maps onto the
+spare masters.
+
+The ECO stage starts from the routed final database of ``gsp_125`` and works
+as follows.
+
+1. The patched copy of the RTL is synthesized at 8.0 ns. Equivalence is
+   proved against this netlist.
+2. The changed registers are found by comparing the synthesized netlists of
+   ``gsp_125`` and of the patched copy. The new register is
+   ``u_frame_status.last_frame`` (30 flops), and the registers whose input
+   function changes are ``u_regs.core_rdata`` bits 31:24 and 21:0, with bit 0
+   also taking the ID's new bit.
+3. The change is written against the base's own nets: the outputs of the
+   frame status counts (``u_frame_status.active_count`` and
+   ``u_frame_status.frame_count``), ``u_frame_status.handed`` and
+   ``u_frame_status.handed_first``, the core reset, ``u_regs.read_strobe`` and
+   ``u_regs.access_addr``, and the present input net of each changed
+   ``core_rdata`` bit. That net becomes one input of a mux2 whose other input
+   is the LAST_FRAME bit, and the mux2 output drives the register's input.
+   Synthesis maps the change onto the spare masters alone.
+4. Each cell of the change is bound to a free spare of its master near its
+   loads, from the register pool first. The spare pins are taken off their
+   ties and connected to the new nets, and ``dont_touch`` is cleared only on
+   the bound cells, which the run record lists with their distances. No cell
+   is added, removed, moved or resized. Unbound spares keep their ties and stay
+   in the pool, and a tie cell left without loads stays in place.
+   The change has one clock gate for its 30 flops, and a spare gate clocks
+   eight, so the gate is bound to four spare gates of the register pool with
+   their GATE pins on one enable net.
+5. Repair uses spare buffers and delay cells only.
+6. The changed nets are routed in a separate session started from the DEF of
+   ``gsp_125``, in which every unchanged net is special wiring and the changed
+   nets are limited to Metal2 to Metal5. Their wiring is spliced into the
+   patched DEF. A plain incremental route would move neighbouring nets and
+   could lift wires to TopMetal1, where signal nets already run over the
+   macros (review case M1). Before it writes the database, the stage compares
+   the TopVia1 and TopMetal1 shapes with those of ``gsp_125`` and stops on any
+   difference.
+7. Antenna violations are fixed by changing layers within Metal2 to Metal5,
+   since no diode can be added.
+
+The bound spare flops keep their places in the chains, so the chains, the
+shift timing and the clock tree's sinks are those of ``gsp_125``. The core
+reset net gains the flops' reset pins.
+
+The design uses Metal1 to TopMetal1 and Via1 to TopVia1, and nothing on TopVia2
+or TopMetal2. The ECO may change the masks of Metal1 to Metal5 and Via1 to
+Via4. The base layers (every layer up to Cont), TopVia1, TopMetal1 and the
+layers above them must not change.
 
 Finishing
 ---------
