@@ -101,7 +101,7 @@ signoff: all final chip-sources eco-all g125-all
 	signoff run signoff/gsp_eco.toml --out build/signoff/gsp_eco || status=1; \
 	$(MAKE) -k eco-own eco-test || status=1; \
 	signoff run signoff/gsp_125.toml --out build/signoff/gsp_125 || status=1; \
-	$(MAKE) -k g125-own g125-phases || status=1; \
+	$(MAKE) -k g125-own g125-rtl-test g125-phases || status=1; \
 	exit $$status
 
 # landing

@@ -12,7 +12,7 @@ G125_DESIGN := $(G125)/design.json
 G125_ENV = CORE_PERIOD_NS=$(G125_PERIOD) FLOW_SETTINGS=$(G125_SETTINGS) BENCH_PLUSARGS=+period_ns=$(G125_PERIOD) \
     STAMP_EXTRA='core period $(G125_PERIOD) ns, settings $(G125_SETTINGS)'
 G125_MAKE = $(G125_ENV) $(MAKE) BUILD=$(G125) RTL="$(ECO_FILES)" BENCH_FILES="$(ECO_BENCH_FILES)" \
-    OWN_MODEL=$(ECO_SRC)/model/gsp_ref_pkg.sv
+    OWN_MODEL=$(ECO_SRC)/model/gsp_ref_pkg.sv OWN_DESIGN=$(ECO_DESIGN)
 
 # design file: the patched copy's at 8.0 ns, and the phases that its runs and the seeded runs hold
 $(G125_DESIGN): $(ECO_DESIGN) scripts/speed_grade_design.py $(G125_RUNS)
@@ -21,7 +21,8 @@ $(G125_DESIGN): $(ECO_DESIGN) scripts/speed_grade_design.py $(G125_RUNS)
 	    >$(G125)/phases.txt
 	@echo "$$(grep -c '^bench' $(G125)/phases.txt) bench runs and $$(grep -c '^seeded' $(G125)/phases.txt) seeded runs, phases in $(G125)/phases.txt"
 
-.PHONY: g125-phases g125-design g125-synth g125-place g125-flow g125-handoff g125-own g125-ci g125-all g125-signoff-run
+.PHONY: g125-phases g125-design g125-synth g125-place g125-flow g125-handoff g125-own g125-ci g125-all g125-signoff-run \
+    g125-rtl-checks g125-rtl-test
 g125-design: $(G125_DESIGN)
 
 # seeded runs on the patched RTL at 8.0 ns, each holding its own phase between the clocks
@@ -75,12 +76,20 @@ g125-handoff: g125-handoff-views
 
 g125-all: g125-design g125-flow g125-handoff
 
-# the project's own checks on the speed grade's final layout, with the bench at 8.0 ns for power
+# the project's own checks on the speed grade's final layout, with the bench at 8.0 ns for power, and
+# the reset, collision and queue checks on the patched RTL at 8.0 ns
 G125_OWN := own-scan own-xcheck own-gating own-utilization own-clocks own-clock-slew own-tm2 own-power \
-    own-power-split
+    own-power-split $(RTL_CHECKS)
 
 g125-own: $(ECO_DESIGN)
 	$(G125_MAKE) -k OWN_STAGE=final $(G125_OWN)
+
+# the RTL checks alone at 8.0 ns, which need no layout, and their bad inputs
+g125-rtl-checks: $(ECO_DESIGN)
+	$(G125_MAKE) -k $(RTL_CHECKS)
+
+g125-rtl-test: $(ECO_DESIGN)
+	$(G125_MAKE) -k $(RTL_CHECK_TESTS)
 
 # the whole sign-off of the speed grade
 g125-signoff-run: g125-all eco-all chip-sources

@@ -49,8 +49,14 @@ endef
     own-power own-power-split own-flat-timing own-collision own-queue-checks own-reset own-test \
     own-test-collision own-test-queue-checks own-test-reset
 
+# checks on the RTL alone
+# Another configuration runs them in a sub-make that sets its own RTL, BENCH_FILES, OWN_MODEL and
+# OWN_DESIGN. A speed grade also passes its core period in BENCH_PLUSARGS, which every run takes.
+RTL_CHECKS := own-collision own-queue-checks own-reset
+RTL_CHECK_TESTS := own-test-collision own-test-queue-checks own-test-reset
+
 own: own-scan own-xcheck own-gating own-utilization own-clocks own-clock-slew own-tm2 own-power own-power-split \
-    own-flat-timing own-collision own-queue-checks own-reset
+    own-flat-timing $(RTL_CHECKS)
 
 # scan shift
 own-scan:
@@ -166,7 +172,7 @@ own-flat-timing:
 # goes on the RTL with a probe that finds the meetings in the frame-start take and the write
 # strobes, which the sign-off's bench may not name because its netlists lose them.
 COLLISION_RUN = $(OWN_SIM) tools/gate_sim.sh $(1) gsp_collision_probe $(CELL_MODELS) $(RTL) \
-    $(BENCH_FILES) tb/gsp_collision_probe.sv +test=collision $(2)
+    $(BENCH_FILES) tb/gsp_collision_probe.sv +test=collision $(BENCH_PLUSARGS) $(2)
 
 own-collision:
 	$(call own_run,collision,$(OWN_DIR)/collision.log,$(call COLLISION_RUN,$(OWN_DIR)/collision.log))
@@ -179,8 +185,9 @@ own-collision:
 # record queue write isolation
 # Every bench run of the sign-off's list goes on the RTL with a checker bound into gsp, which holds
 # the write group, the group data and each entry's write data to the write pointer at every core
-# edge. A run's plusargs are joined by commas in QUEUE_RUNS.
-QUEUE_RUNS := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+# edge. A run's plusargs are joined by commas in QUEUE_RUNS, which lists the runs of OWN_DESIGN.
+OWN_DESIGN ?= design.json
+QUEUE_RUNS = $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("$(OWN_DESIGN)"))["bench"]["plusargs"]))')
 
 own-queue-checks:
 	@rm -rf $(OWN_DIR)/queue_checks && mkdir -p $(OWN_DIR)/queue_checks
@@ -189,7 +196,7 @@ own-queue-checks:
 	    log=$(OWN_DIR)/queue_checks/$$(echo $${run//+/} | tr ',=' '_-').log; \
 	    logs="$$logs $$log"; \
 	    $(OWN_SIM) tools/gate_sim.sh $$log gsp_tb $(CELL_MODELS) $(RTL) $(BENCH_FILES) \
-	        tb/gsp_queue_checks.sv $${run//,/ } \
+	        tb/gsp_queue_checks.sv $${run//,/ } $(BENCH_PLUSARGS) \
 	        || echo "FAIL queue-checks: $${run//,/ } stopped with exit $$?" >>$$log; \
 	done; \
 	tclsh scripts/queue_checks.tcl $(OWN_DIR)/queue_checks.txt $$logs
@@ -201,7 +208,7 @@ own-queue-checks:
 # the frame control, which the sign-off's bench may not name.
 OWN_MODEL ?= model/gsp_ref_pkg.sv
 RESET_RUN = $(OWN_SIM) tools/gate_sim.sh $(1) gsp_reset_tb $(CELL_MODELS) $(2) $(OWN_MODEL) \
-    tb/gsp_reset_tb.sv
+    tb/gsp_reset_tb.sv $(BENCH_PLUSARGS)
 
 own-reset:
 	$(call own_run,reset,$(OWN_DIR)/reset.log,$(call RESET_RUN,$(OWN_DIR)/reset.log,$(RTL)))
@@ -226,6 +233,10 @@ endef
 BAD_DIR := $(OWN_DIR)/bad
 BREAK = tclsh tests/cases/own/break_inputs.tcl
 
+# $(call rtl_copy,FOLDER): the RTL list as copied flat into FOLDER/rtl, where the patches of the
+# bad inputs apply whichever folder the RTL came from
+rtl_copy = $(addprefix $(1)/rtl/,$(notdir $(RTL)))
+
 own-test-collision:
 	@mkdir -p $(BAD_DIR)
 	$(call own_expect_fail,collision,$(BAD_DIR)/collision.log,^FAIL collision: no frame start met, \
@@ -235,11 +246,11 @@ own-test-collision:
 QUEUE_BREAK := tests/cases/own/queue_group_wrap.patch
 
 own-test-queue-checks:
-	@rm -rf $(BAD_DIR)/queue_rtl && mkdir -p $(BAD_DIR)/queue_rtl
-	@cp --parents $(RTL) $(BAD_DIR)/queue_rtl
+	@rm -rf $(BAD_DIR)/queue_rtl && mkdir -p $(BAD_DIR)/queue_rtl/rtl
+	@cp $(RTL) $(BAD_DIR)/queue_rtl/rtl/
 	@patch -s -d $(BAD_DIR)/queue_rtl -p1 <$(QUEUE_BREAK)
 	$(call own_expect_fail,queue-checks,$(BAD_DIR)/queue_checks.log,^FAIL queue-checks: write_group at, \
-	    $(MAKE) -s own-queue-checks OWN_DIR=$(BAD_DIR) RTL="$(addprefix $(BAD_DIR)/queue_rtl/,$(RTL))" \
+	    $(MAKE) -s own-queue-checks OWN_DIR=$(BAD_DIR) RTL="$(call rtl_copy,$(BAD_DIR)/queue_rtl)" \
 	    QUEUE_RUNS=+test=workload)
 
 # the frame-start markers without their reset, on a patched copy of the RTL
@@ -247,13 +258,13 @@ MARKERS_DIR := $(BAD_DIR)/markers
 
 own-test-reset:
 	@rm -rf $(MARKERS_DIR)
-	@mkdir -p $(MARKERS_DIR)
-	@cp -r rtl $(MARKERS_DIR)/
+	@mkdir -p $(MARKERS_DIR)/rtl
+	@cp $(RTL) $(MARKERS_DIR)/rtl/
 	@patch -s -p1 -d $(MARKERS_DIR) <tests/cases/own/frame_markers_unreset.patch
 	$(call own_expect_fail,reset,$(BAD_DIR)/reset.log,^FAIL reset: .*u_frame.u_copy_s[2-6]_gate, \
-	    $(call RESET_RUN,$(BAD_DIR)/reset.log,$(addprefix $(MARKERS_DIR)/,$(RTL))))
+	    $(call RESET_RUN,$(BAD_DIR)/reset.log,$(call rtl_copy,$(MARKERS_DIR))))
 
-own-test: own-test-collision own-test-queue-checks own-test-reset
+own-test: $(RTL_CHECK_TESTS)
 	@mkdir -p $(BAD_DIR)
 	@$(BREAK) chain $(OWN_NETLIST) $(BAD_DIR)/chain.v
 	$(call own_expect_fail,scan,$(BAD_DIR)/scan.out,^FAIL scan: chain, \

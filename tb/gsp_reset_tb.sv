@@ -31,7 +31,6 @@ bind gsp_clock_gate gsp_gate_watch u_watch (
 module gsp_reset_tb;
   import gsp_ref_pkg::*;
 
-  localparam realtime CORE_PERIOD = 8.695;
   localparam realtime REG_PERIOD = 40.0;
   localparam realtime RESET_MIN = 160.0;
   localparam int COPIES = 5;
@@ -107,13 +106,17 @@ module gsp_reset_tb;
     .scan_out      (scan_out)
   );
 
+  realtime core_period = 8.695;
+
   // the core clock stops low while core_clock_on is 0 and resumes with a rising edge half a
   // period after it is set again
-  initial
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
     forever begin
-      #(CORE_PERIOD / 2);
+      #(core_period / 2);
       core_clk = core_clock_on ? ~core_clk : 1'b0;
     end
+  end
 
   initial begin
     #5.3;

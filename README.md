@@ -154,8 +154,10 @@ Not checked, or checked only in part:
 - The race of a reset close to a table-write edge (review cases R8 and D2) cannot show in
   simulation, because the SRAM model has no timing checks. The wrapper's structure is its check.
 - The same-edge meetings of a frame start and a register write are aimed at from the ports. The
-  RTL probe that confirms them (`make own-collision`) reads internal signals, and it, the queue
-  checks and the reset run go on the RTL at 8.695 ns alone.
+  RTL probe that confirms them (`make own-collision`) reads internal signals. It, the queue
+  checks and the reset run go on the RTL at 8.695 ns, and for the speed grade at 8.0 ns with the
+  register clock 4.8 ns after a core edge (seed 1) alone. No meeting is placed with the register
+  edge within 0.5 ns of a core edge at either period.
 - The bench places FRAME_STATUS reads at the edge that counts a beat and at the edge that
   restarts the count in the `backpressure` run alone. The proof covers the counter unit alone,
   not its wiring to the record bits or the read multiplexer, which the bench covers.
@@ -182,9 +184,9 @@ ihp-sg13g2 under `$PDK_ROOT`.
 | `make g125-flow` | the 125 MHz speed grade of release 1.3 from synthesis to GDS at 8.0 ns, under `build/gsp_125/final` |
 | `make handoff` | the hand-off views of releases 1.1, 1.2 and 1.3 under `build/gsp/handoff`, `build/gsp_eco/handoff` and `build/gsp_125/handoff` (one release alone: `make eco-handoff`, `make g125-handoff`): GDS, LEF, slow and fast Liberty, SPEF, netlist and constraints, each checked, and each LEF compared with the release before |
 | `make signoff` | rebuilds every result, then runs the whole sign-off of `gsp`, `gsp_eco` and `gsp_125` and the project's own checks on the three layouts |
-| `make own`, `make eco-own`, `make g125-own` | the project's own checks on the layout of release 1.1, 1.2 or 1.3 |
+| `make own`, `make eco-own`, `make g125-own` | the project's own checks on the layout of release 1.1, 1.2 or 1.3, and the reset, collision and queue checks on its RTL, for release 1.3 at 8.0 ns |
 | `make g125-phases` | the speed grade's 34 seeded bench runs at 8.0 ns, listed in `tests/speed_grade_runs.txt` |
 | `make timing-classes` | a layout's failing endpoints by class at 8.0 ns, with the sign-off's parasitics |
-| `make own-test`, `make eco-test` | each own check on its bad input, which must fail |
+| `make own-test`, `make eco-test`, `make g125-rtl-test` | each own check on its bad input, which must fail, and for release 1.3 the three RTL checks at 8.0 ns |
 
 The test command is `make ci`.
