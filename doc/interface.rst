@@ -261,19 +261,21 @@ configuration with the register.
 Resets
 ------
 
-Each reset must stay low for at least 160 ns. Assertion takes effect at once
-and release after two edges of the reset's own clock. In test mode the reset
-pins reach the flops directly.
+Each reset must stay low for at least 160 ns. Assertion takes effect at once,
+except in LAST_FRAME, and release after two edges of the reset's own clock. In
+test mode the reset pins reach the flops directly.
 
 A core reset alone clears the pipeline, the output slices, the frame set, the
 staging registers, commit, the coordinates, FRAME_STATUS and LAST_FRAME. Beats
 accepted before it are lost, and the DMA must restart the frame. While
 ``core_rst_n`` is low and for two core cycles after it rises,
 ``rec_in_tready``, ``tgt_tready``, ``rec_out_tvalid`` and ``drv_valid`` are 0.
-The register side takes no new request while it sees the core in reset. A
-request that was in progress when the core reset began is carried out after
-the reset ends and then acknowledged, so the host needs no retry. A read
-caught this way returns the register's value after the reset.
+The register side takes no new request while it sees the core in reset.
+LAST_FRAME clears at the core edges of the reset, the last two of which come
+after ``core_rst_n`` rises, so a read never returns its value from before the
+reset. A request that was in progress when the core reset began is carried
+out after the reset ends and then acknowledged, so the host needs no retry. A
+read caught this way returns the register's value after the reset.
 
 A register-port reset alone lowers ``reg_ack`` at once and leaves the core
 running, FRAME_STATUS and LAST_FRAME included. An access that the core had not

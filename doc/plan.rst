@@ -1258,10 +1258,17 @@ The interface specification gives the register, its load edge and the host's
 read order. The RTL change is a third patch in ``eco/``, on top of release
 1.2's two, and make applies all three to a copy. It adds the register
 ``u_frame_status.last_frame`` (bits 21:0 and 31:24, 30 flops) behind a clock
-gate of its own, enabled by ``resetting | handed & handed_first`` and reset by
-``rst_n``, a read multiplexer term for address 0x0009 in ``gsp_regs``, and the
-ID 0x47535003. This structure was chosen so that the change maps onto the
-spare masters.
+gate of its own, enabled by ``resetting | handed & handed_first``, a read
+multiplexer term for address 0x0009 in ``gsp_regs``, and the ID 0x47535003.
+This structure was chosen so that the change maps onto the spare masters.
+
+The register has no asynchronous reset. While the synchronized core reset is
+asserted, its gate is open and the frame status counts are held at 0, so it
+loads 0 at every core edge of the reset. These include the two edges after
+``core_rst_n`` rises, before the register port can serve a read. A reset pin
+on each flop would add 30 loads to the core reset tree, where most leaf nets
+already drive the kit's fanout limit of 8, and the ECO would need four spare
+buffers to carry them.
 
 The ECO stage starts from the routed final database of ``gsp_125`` and works
 as follows.
@@ -1303,8 +1310,9 @@ as follows.
    since no diode can be added.
 
 The bound spare flops keep their places in the chains, so the chains, the
-shift timing and the clock tree's sinks are those of ``gsp_125``. The core
-reset net gains the flops' reset pins.
+shift timing and the clock tree's sinks are those of ``gsp_125``. The bound
+flops keep RESET_B tied high, so the core reset net gains only the input of
+the gate's enable logic.
 
 The design uses Metal1 to TopMetal1 and Via1 to TopVia1, and nothing on TopVia2
 or TopMetal2. The ECO may change the masks of Metal1 to Metal5 and Via1 to

@@ -50,7 +50,7 @@ diff -ruN a/rtl/gsp_frame_status.sv b/rtl/gsp_frame_status.sv
  
    // sample the output handshake
    // rec_out_tready arrives late in the cycle, so the handshake is only registered here and
-@@ -90,4 +92,25 @@
+@@ -90,4 +92,22 @@
  
    assign frame_status = {frame_count, 2'b00, active_count};
  
@@ -63,14 +63,11 @@ diff -ruN a/rtl/gsp_frame_status.sv b/rtl/gsp_frame_status.sv
 +  );
 +
 +  // bits 23:22 read 0 and are left out of the register
-+  always_ff @(posedge last_clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      last_frame[31:24] <= '0;
-+      last_frame[21:0] <= '0;
-+    end else begin
-+      last_frame[31:24] <= frame_count;
-+      last_frame[21:0] <= active_count;
-+    end
++  // no reset pin, to keep these flops off the core reset tree. the gate stays open through a core
++  // reset while both counts are held at 0, so the register loads 0 at every core edge of the reset.
++  always_ff @(posedge last_clk) begin
++    last_frame[31:24] <= frame_count;
++    last_frame[21:0] <= active_count;
 +  end
 +
 +  assign last_frame[23:22] = 2'b00;

@@ -78,17 +78,14 @@ diff -ruN a/tb/gsp_frame_status_ref.sv b/tb/gsp_frame_status_ref.sv
    // handshake, tuser and active flags at the pins
    always_ff @(posedge sample_clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -87,4 +98,12 @@
+@@ -87,4 +98,9 @@
  
    assign frame_status = {frame_count, 2'b00, active_count};
  
-+  // the count that a restart ends, taken at the same edge
-+  always_ff @(posedge last_clk or negedge rst_n) begin
-+    if (!rst_n)
-+      last_frame <= '0;
-+    else
-+      last_frame <= {frame_count, 2'b00, active_count};
-+  end
++  // The count that a restart ends, taken at the same edge. A core reset holds the gate open while
++  // both counts are 0, so every edge of the reset loads 0.
++  always_ff @(posedge last_clk)
++    last_frame <= {frame_count, 2'b00, active_count};
 +
  endmodule
 diff -ruN a/tb/gsp_tb.sv b/tb/gsp_tb.sv
