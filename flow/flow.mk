@@ -48,15 +48,18 @@ $(FLOORPLAN_DIR)/gsp.odb $(FLOORPLAN_DIR)/gsp.def &: $(FLOORPLAN_DIR)/inputs.sha
 floorplan: $(FLOORPLAN_DIR)/gsp.odb
 
 # placement
+# Where the settings keep no spare cells, the spare step copies its input unchanged.
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/gsp.odb $(SYNTH_SDC) $(FLOW_COMMON) \
-        flow/global_place.tcl flow/scan_stitch.tcl flow/place.tcl FORCE
+        flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/place.tcl FORCE
 	$(content_stamp)
 
 $(PLACE_DIR)/gsp.odb $(PLACE_DIR)/gsp.def $(PLACE_DIR)/gsp.v &: $(PLACE_DIR)/inputs.sha256
 	$(call layout_step,flow/global_place.tcl,$(PLACE_DIR)/global.log, \
 	    SDC=$(SYNTH_SDC) INPUT_DB=$(FLOORPLAN_DIR)/gsp.odb OUTPUT_DB=$(PLACE_DIR)/global.odb)
+	$(call layout_step,flow/spares.tcl,$(PLACE_DIR)/spares.log, \
+	    SDC=$(SYNTH_SDC) INPUT_DB=$(PLACE_DIR)/global.odb OUTPUT_DB=$(PLACE_DIR)/spares.odb)
 	$(call layout_step,flow/scan_stitch.tcl,$(PLACE_DIR)/stitch.log, \
-	    SDC=$(SYNTH_SDC) INPUT_DB=$(PLACE_DIR)/global.odb OUTPUT_DB=$(PLACE_DIR)/stitch.odb)
+	    SDC=$(SYNTH_SDC) INPUT_DB=$(PLACE_DIR)/spares.odb OUTPUT_DB=$(PLACE_DIR)/stitch.odb)
 	$(call layout_step,flow/place.tcl,$(PLACE_DIR)/place.log, \
 	    SDC=$(SYNTH_SDC) INPUT_DB=$(PLACE_DIR)/stitch.odb OUTPUT_DB=$(PLACE_DIR)/gsp.odb)
 	cat $(PLACE_DIR)/chains.txt
@@ -231,7 +234,7 @@ CHECK_FLOORPLAN = PLACED_DEF=$(1) FLOORPLAN_DEF=$(FLOORPLAN_DIR)/gsp.def \
 check-floorplan: $(CHECK_DIR)/check_floorplan.txt
 
 $(CHECK_DIR)/check_floorplan.txt: $(PLACE_DIR)/gsp.def $(FLOORPLAN_DIR)/gsp.def scripts/check_floorplan.tcl \
-        flow/settings.tcl $(FLOW_SETTINGS)
+        flow/settings.tcl $(FLOW_SETTINGS) doc/plan.rst
 	@mkdir -p $(CHECK_DIR)
 	rm -f $@
 	$(call CHECK_FLOORPLAN,$<) >$(CHECK_DIR)/check_floorplan.log 2>&1 \
@@ -239,8 +242,9 @@ $(CHECK_DIR)/check_floorplan.txt: $(PLACE_DIR)/gsp.def $(FLOORPLAN_DIR)/gsp.def 
 	grep -E '^check_floorplan' $(CHECK_DIR)/check_floorplan.log | tee $@
 
 # Each broken copy of the placed DEF must fail the check on the rule named after the colon, and
-# the copy with two lanes' queue flops exchanged on the queue rule.
-BROKEN_CASES := flip:macros swap:pins
+# the copy with two lanes' queue flops exchanged on the queue rule. A grade with spare cells adds
+# its own cases in SPARE_CASES.
+BROKEN_CASES := flip:macros swap:pins $(SPARE_CASES)
 
 check-floorplan-test: $(PLACE_DIR)/gsp.def $(FLOORPLAN_DIR)/gsp.def
 	@mkdir -p $(CHECK_DIR)
@@ -260,6 +264,33 @@ check-floorplan-test: $(PLACE_DIR)/gsp.def $(FLOORPLAN_DIR)/gsp.def
 	fi
 	grep -q "^FAIL queue:" $(CHECK_DIR)/queue.log || { echo "check-floorplan failed queue, but not on queue"; exit 1; }
 	grep "^FAIL" $(CHECK_DIR)/queue.log
+
+# spare cells after placement
+# Every spare must keep its master, place and connections from the placed DEF to the final one,
+# its connections traced through the buffers and inverters that later stages add. A final DEF
+# with one spare resized must fail the comparison.
+SPARE_CELLS = DEF=$(1) OUTPUT=$(2) $(OPENROAD) $(OPENROAD_FLAGS) scripts/spare_cells.tcl >$(2:.txt=.log) 2>&1 \
+    || { tail -n 5 $(2:.txt=.log); exit 1; }
+
+.PHONY: check-spares
+check-spares: $(CHECK_DIR)/check_spares.txt
+
+$(CHECK_DIR)/check_spares.txt: $(PLACE_DIR)/gsp.def $(FINAL_DIR)/gsp.def scripts/spare_cells.tcl scripts/break_def.tcl \
+        flow/settings.tcl $(FLOW_SETTINGS)
+	@mkdir -p $(CHECK_DIR)
+	rm -f $@
+	$(call SPARE_CELLS,$(PLACE_DIR)/gsp.def,$(CHECK_DIR)/spares_place.txt)
+	$(call SPARE_CELLS,$(FINAL_DIR)/gsp.def,$(CHECK_DIR)/spares_final.txt)
+	@test -s $(CHECK_DIR)/spares_place.txt || { echo "FAIL spares: no spare cells in $(PLACE_DIR)/gsp.def"; exit 1; }
+	@diff $(CHECK_DIR)/spares_place.txt $(CHECK_DIR)/spares_final.txt >$(CHECK_DIR)/spares.diff \
+	    || { echo "FAIL spares: $$(grep -c '^>' $(CHECK_DIR)/spares.diff) spare cells changed after placement"; \
+	        head -n 6 $(CHECK_DIR)/spares.diff | cut -c 1-300; exit 1; }
+	tclsh scripts/break_def.tcl $(FINAL_DIR)/gsp.def $(CHECK_DIR)/resized.def resize
+	$(call SPARE_CELLS,$(CHECK_DIR)/resized.def,$(CHECK_DIR)/spares_resized.txt)
+	@if cmp -s $(CHECK_DIR)/spares_place.txt $(CHECK_DIR)/spares_resized.txt; then \
+	    echo "FAIL spares: the comparison passed a final DEF with a resized spare"; exit 1; fi
+	@{ echo "check_spares PASS: $$(wc -l <$(CHECK_DIR)/spares_place.txt) spare cells of the placed DEF keep their master, place and connections in the final DEF"; \
+	    echo "check_spares fails on the bad input $(CHECK_DIR)/resized.def"; } | tee $@
 
 # hand-over to the top Makefile
 FLOW_NETLIST := $(PLACE_DIR)/gsp.v

@@ -12,7 +12,7 @@ G125_DESIGN := $(G125)/design.json
 G125_ENV = CORE_PERIOD_NS=$(G125_PERIOD) FLOW_SETTINGS=$(G125_SETTINGS) BENCH_PLUSARGS=+period_ns=$(G125_PERIOD) \
     STAMP_EXTRA='core period $(G125_PERIOD) ns, settings $(G125_SETTINGS)'
 G125_MAKE = $(G125_ENV) $(MAKE) BUILD=$(G125) RTL="$(ECO_FILES)" BENCH_FILES="$(ECO_BENCH_FILES)" \
-    OWN_MODEL=$(ECO_SRC)/model/gsp_ref_pkg.sv OWN_DESIGN=$(ECO_DESIGN)
+    OWN_MODEL=$(ECO_SRC)/model/gsp_ref_pkg.sv SPARE_CASES="untie:ties drop:pool" OWN_DESIGN=$(ECO_DESIGN)
 
 # design file: the patched copy's at 8.0 ns, and the phases that its runs and the seeded runs hold
 $(G125_DESIGN): $(ECO_DESIGN) scripts/speed_grade_design.py $(G125_RUNS)
@@ -43,9 +43,15 @@ g125-synth: $(ECO_DESIGN)
 g125-place: $(ECO_DESIGN)
 	$(G125_MAKE) place picture check-floorplan
 
-# layout to GDS, its picture and the equivalence proof of the placed netlist against the patched RTL
+# layout to GDS, its picture, the spare cells against the placement and the equivalence proof of
+# the placed netlist against the patched RTL
 g125-flow: $(ECO_DESIGN)
-	$(G125_MAKE) synth place picture check-floorplan final equiv
+	$(G125_MAKE) synth place picture check-floorplan final check-spares equiv
+
+# the floorplan check on broken copies of the placed DEF, spare cases included
+.PHONY: g125-floorplan-test
+g125-floorplan-test: $(ECO_DESIGN)
+	$(G125_MAKE) check-floorplan-test
 
 # hand-off views at 125 MHz, by the flow's own rules. The LEF must equal release 1.2's apart from
 # comment lines and the pins' antenna figures, which follow each layout's own wiring, and a copy

@@ -7,3 +7,50 @@
 # regions, global routing left one edge of lane 3's first region a track over its capacity. At 75%
 # the regions are one or two rows taller and keep more Metal2 free for the cells' pins.
 set queue_fill 0.75
+
+# spare cells
+# The pool's mix, which the floorplan check compares with the table in spare_table. The clusters
+# cover every site outside the queue regions within spare_reach, not only the cells of the first
+# placement, because the timing-driven placement after them moves cells by tens of microns.
+set spare_cells 1
+set spare_table doc/plan.rst
+set spare_cluster {
+    sg13g2_sdfrbpq_1 4
+    sg13g2_slgcp_1 1
+    sg13g2_inv_1 3
+    sg13g2_nand2_1 3
+    sg13g2_nor2_1 2
+    sg13g2_a21oi_1 2
+    sg13g2_o21ai_1 2
+    sg13g2_mux2_1 1
+    sg13g2_xor2_1 1
+    sg13g2_buf_2 2
+    sg13g2_dlygate4sd3_1 2
+    sg13g2_tielo 5
+    sg13g2_tiehi 1
+}
+set spare_register {
+    sg13g2_sdfrbpq_1 32
+    sg13g2_slgcp_1 4
+    sg13g2_mux2_1 32
+    sg13g2_nand2_1 16
+    sg13g2_nor2_1 16
+    sg13g2_inv_1 4
+    sg13g2_a21oi_1 2
+    sg13g2_o21ai_1 2
+    sg13g2_buf_2 8
+    sg13g2_dlygate4sd3_1 8
+    sg13g2_tielo 29
+    sg13g2_tiehi 4
+}
+set spare_cluster_rows 3
+set spare_register_rows 14
+set spare_register_pattern {^(u_regs|u_frame_status)\.}
+set spare_register_reach 100.0
+set spare_reach 150.0
+set spare_gap 10.0
+set spare_move 120.0
+set spare_sweeps 20
+set spare_tries 5
+set spare_tie_loads 8
+set spare_queue_fill 0.75

@@ -76,8 +76,12 @@ proc first_stage {inst} {
     } elseif {[llength [input_pins $from]] > 0} {
         return 0
     }
+    set output [[$inst findITerm Q] getNet]
+    if {$output eq "NULL"} {
+        return 0
+    }
     set loads 0
-    foreach load [[[$inst findITerm Q] getNet] getITerms] {
+    foreach load [$output getITerms] {
         if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SCD"} {
             incr loads
             set target $load

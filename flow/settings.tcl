@@ -94,6 +94,10 @@ set dont_use_cells {
     sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
 }
 
+# spare cells
+# A grade that keeps spare cells for metal-only changes turns them on and gives the pool.
+set spare_cells 0
+
 # clock tree
 # Without sg13g2_buf_16 the buffers ahead of the clock gates, which switch on every cycle, draw
 # about a quarter less. Sink clusters are held to 90 um across, because wider ones made the tree

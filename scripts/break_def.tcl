@@ -20,6 +20,25 @@ switch $fault {
         incr count [regsub $second $text "\\1$first_place\\3" text]
         set count [expr {$count == 2}]
     }
+    resize {
+        # the first spare inverter swapped for the next size
+        set count [regsub {(- spare_[0-9]+_inv_1_[0-9]+ )sg13g2_inv_1 } $text {\1sg13g2_inv_2 } text]
+    }
+    untie {
+        # input A of the first spare inverter taken off its tie
+        set count [regsub {\( spare_[0-9]+_inv_1_[0-9]+ A \)} $text {} text]
+    }
+    drop {
+        # the first spare nand2 taken out, and its two inputs off their tie
+        if {![regexp {\n\s*- (spare_[0-9]+_nand2_1_[0-9]+) [^;]*;} $text line name]} {
+            error "$source holds no spare nand2"
+        }
+        set text [string map [list $line ""] $text]
+        set pins [regsub -all "\\( $name \\S+ \\)" $text {} text]
+        regexp {\nCOMPONENTS ([0-9]+) ;} $text -> components
+        set count [regsub {\nCOMPONENTS [0-9]+ ;} $text "\nCOMPONENTS [expr {$components - 1}] ;" text]
+        set count [expr {$count == 1 && $pins == 2}]
+    }
     default {
         error "unknown fault $fault"
     }

@@ -548,6 +548,260 @@ foreach inst $cells {
 result enable [expr {$sinks == $gates && [llength $wide] == 0}] \
     "$sinks of $gates SCE pins behind scan_en, [llength $wide] nets over fanout $tree_fanout [lrange $wide 0 2]"
 
+# spare pool
+# The expected mix is the table with the columns pool, master and cells in spare_table. Clusters
+# are the cells named spare_NN_*, the register pool those named spare_register_*.
+if {$spare_cells} {
+    set expected [dict create]
+    set file [open $spare_table]
+    set lines [split [read $file] \n]
+    close $file
+    set start [lsearch -regexp $lines {^\s*pool\s+master\s+cells\s*$}]
+    set unread {}
+    if {$start >= 0} {
+        foreach line [lrange $lines $start+2 end] {
+            if {[regexp {^\s*=[= ]*$} $line]} break
+            if {[regexp {^\s*(cluster|register)\s+(\S+)\s+([0-9]+)\s*$} $line -> pool master count]} {
+                dict set expected $pool $master $count
+            } else {
+                lappend unread $line
+            }
+        }
+    }
+    result pool [expr {[dict exists $expected cluster] && [dict exists $expected register] && [llength $unread] == 0}] \
+        [string trimright "pool table in $spare_table with [dict size $expected] pools, [llength $unread] rows unread [lrange $unread 0 1]"]
+
+    set pools [dict create]
+    set spares {}
+    set unnamed {}
+    foreach inst $cells {
+        if {![string match spare_* [$inst getName]]} continue
+        lappend spares $inst
+        if {[regexp {^spare_([0-9]+|register)_} [$inst getName] -> pool]} {
+            dict lappend pools $pool $inst
+        } else {
+            lappend unnamed [$inst getName]
+        }
+    }
+    set clusters 0
+    set wrong {}
+    dict for {pool members} $pools {
+        set mix [dict create]
+        foreach inst $members {
+            dict incr mix [[$inst getMaster] getName]
+        }
+        set kind [expr {$pool eq "register" ? "register" : "cluster"}]
+        set want [expr {[dict exists $expected $kind] ? [dict get $expected $kind] : {}}]
+        foreach master [lsort -unique [concat [dict keys $mix] [dict keys $want]]] {
+            set have [expr {[dict exists $mix $master] ? [dict get $mix $master] : 0}]
+            set need [expr {[dict exists $want $master] ? [dict get $want $master] : 0}]
+            if {$have != $need} {
+                lappend wrong "$pool $master $have of $need"
+            }
+        }
+        if {$kind eq "cluster"} {
+            incr clusters
+        }
+    }
+    result pool [expr {$clusters > 0 && [dict exists $pools register] && [llength $wrong] == 0
+        && [llength $unnamed] == 0}] [string trimright [format "%d spares in %d clusters and a register pool, %d counts off the table %s %s" \
+        [llength $spares] $clusters [llength $wrong] [lrange $wrong 0 1] [lrange $unnamed 0 2]]]
+
+    # ties and clocks
+    proc tie_level {inst} {
+        foreach {pin level} {L_LO low L_HI high} {
+            if {[$inst findITerm $pin] ne "NULL"} {
+                return $level
+            }
+        }
+        return ""
+    }
+
+    proc pool_of {inst} {
+        regexp {^spare_([0-9]+|register)_} [$inst getName] -> pool
+        return $pool
+    }
+
+    set tied 0
+    set loose {}
+    foreach inst $spares {
+        set pool [pool_of $inst]
+        set gate [expr {[$inst findITerm GCLK] ne "NULL"}]
+        set flop [expr {[$inst findITerm SCD] ne "NULL"}]
+        foreach iterm [inputs $inst] {
+            set pin [[$iterm getMTerm] getName]
+            if {$pin in {SCE SCD}} continue
+            set net [$iterm getNet]
+            set source [expr {$net eq "NULL" ? "NULL" : [driver $net]}]
+            if {$pin eq "CLK"} {
+                if {$gate} {
+                    set ok [expr {[clock_of $inst] eq $core_clock}]
+                } else {
+                    while {$source ne "NULL" && [repeater [$source getInst]]} {
+                        set source [driver [[lindex [inputs [$source getInst]] 0] getNet]]
+                    }
+                    set ok [expr {$source ne "NULL" && [[$source getMTerm] getName] eq "GCLK"
+                        && [pool_of [$source getInst]] eq $pool}]
+                }
+            } else {
+                set level [expr {$flop && $pin eq "RESET_B" ? "high" : "low"}]
+                set ok [expr {$source ne "NULL" && [string match spare_* [[$source getInst] getName]]
+                    && [pool_of [$source getInst]] eq $pool && [tie_level [$source getInst]] eq $level}]
+            }
+            if {$ok} {
+                incr tied
+            } else {
+                lappend loose "[$inst getName]/$pin"
+            }
+        }
+    }
+    result ties [expr {$tied > 0 && [llength $loose] == 0}] [string trimright \
+        "$tied spare inputs on their own pool's ties and clocks, [llength $loose] not [lrange $loose 0 3]"]
+
+    set ties 0
+    set heavy {}
+    foreach inst $cells {
+        if {[tie_level $inst] eq ""} continue
+        incr ties
+        set net [[lindex [outputs $inst] 0] getNet]
+        set loads [expr {$net eq "NULL" ? 0 : [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]}]
+        if {$loads > $spare_tie_loads} {
+            lappend heavy "[$inst getName] $loads"
+        }
+    }
+    result ties [expr {[llength $heavy] == 0}] [string trimright \
+        "$ties tie cells, [llength $heavy] with more than $spare_tie_loads loads [lrange $heavy 0 3]"]
+
+    # coverage
+    proc pool_box {members} {
+        set boxes [lmap inst $members {box [$inst getBBox]}]
+        return [list [tcl::mathfunc::min {*}[lmap b $boxes {lindex $b 0}]] [tcl::mathfunc::min {*}[lmap b $boxes {lindex $b 1}]] \
+            [tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 2}]] [tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 3}]]]
+    }
+
+    set regions {}
+    foreach region [$block getRegions] {
+        foreach boundary [$region getBoundaries] {
+            lappend regions [box $boundary]
+        }
+    }
+    set centres {}
+    dict for {pool members} $pools {
+        if {$pool eq "register"} continue
+        lassign [pool_box $members] x0 y0 x1 y1
+        lappend centres [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]
+    }
+    set furthest 0.0
+    set far {}
+    set counted 0
+    foreach inst $cells {
+        lassign [box [$inst getBBox]] x0 y0 x1 y1
+        set x [expr {($x0 + $x1) / 2.0}]
+        set y [expr {($y0 + $y1) / 2.0}]
+        set queued 0
+        foreach region $regions {
+            lassign $region rx0 ry0 rx1 ry1
+            if {$x >= $rx0 && $x < $rx1 && $y >= $ry0 && $y < $ry1} {
+                set queued 1
+                break
+            }
+        }
+        if {$queued} continue
+        incr counted
+        set nearest Inf
+        foreach {cx cy} $centres {
+            set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+        }
+        set furthest [expr {max($furthest, $nearest)}]
+        if {[um $nearest] > $spare_reach} {
+            lappend far [$inst getName]
+        }
+    }
+    result coverage [expr {[llength $regions] > 0 && $counted > 0 && [llength $far] == 0}] [string trimright [format \
+        "%d cells outside %d queue regions, the furthest %.1f um from a cluster centre, %d beyond %.0f um %s" \
+        $counted [llength $regions] [um $furthest] [llength $far] $spare_reach [lrange $far 0 2]]]
+
+    # register pool
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach inst $cells {
+        if {![regexp $spare_register_pattern [$inst getName]]} continue
+        lassign [box [$inst getBBox]] x0 y0 x1 y1
+        set sum_x [expr {$sum_x + ($x0 + $x1) / 2.0}]
+        set sum_y [expr {$sum_y + ($y0 + $y1) / 2.0}]
+        incr count
+    }
+    if {$count > 0 && [dict exists $pools register]} {
+        lassign [pool_box [dict get $pools register]] x0 y0 x1 y1
+        set distance [um [expr {hypot(($x0 + $x1) / 2.0 - $sum_x / $count, ($y0 + $y1) / 2.0 - $sum_y / $count)}]]
+        result register [expr {$distance <= $spare_register_reach}] [format \
+            "register pool centre %.1f um from the centroid of %d register file and frame status cells, limit %.0f um" \
+            $distance $count $spare_register_reach]
+    } else {
+        result register 0 "$count register file and frame status cells, register pool [dict exists $pools register]"
+    }
+
+    # chains
+    set spare_flops 0
+    set unchained {}
+    foreach inst $spares {
+        if {[$inst findITerm SCD] eq "NULL"} continue
+        incr spare_flops
+        if {![dict exists $chained $inst] || [dict get $chained $inst] == $reg_chain} {
+            lappend unchained [$inst getName]
+        }
+    }
+    result chains [expr {$spare_flops > 0 && [llength $unchained] == 0}] [string trimright \
+        "$spare_flops spare flops, [llength $unchained] outside the core chains [lrange $unchained 0 2]"]
+
+    # places
+    set blocked [concat $keepouts $regions]
+    foreach blockage [$block getBlockages] {
+        lappend blocked [box [$blockage getBBox]]
+    }
+    set loose {}
+    set misplaced {}
+    foreach inst $spares {
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            lappend loose [$inst getName]
+        }
+        foreach area $blocked {
+            if {[overlaps [box [$inst getBBox]] $area]} {
+                lappend misplaced [$inst getName]
+                break
+            }
+        }
+    }
+    result spares [expr {[llength $loose] == 0 && [llength $misplaced] == 0}] [string trimright \
+        "[llength $spares] spares, [llength $loose] not fixed and [llength $misplaced] over a macro, keep-out, blockage or queue region [lrange [concat $loose $misplaced] 0 2]"]
+
+    # queue fill
+    set fills {}
+    set full {}
+    foreach region $regions {
+        lassign $region rx0 ry0 rx1 ry1
+        set area 0.0
+        foreach inst $cells {
+            lassign [box [$inst getBBox]] x0 y0 x1 y1
+            set dx [expr {min($x1, $rx1) - max($x0, $rx0)}]
+            set dy [expr {min($y1, $ry1) - max($y0, $ry0)}]
+            if {$dx > 0 && $dy > 0} {
+                set area [expr {$area + double($dx) * $dy}]
+            }
+        }
+        set fill [expr {$area / (double($rx1 - $rx0) * ($ry1 - $ry0))}]
+        lappend fills $fill
+        if {$fill > $spare_queue_fill} {
+            lappend full [format "%.1f%% at %.2f %.2f um" [expr {100 * $fill}] [um $rx0] [um $ry0]]
+        }
+    }
+    result queue [expr {[llength $fills] > 0 && [llength $full] == 0}] [string trimright [format \
+        "%d queue regions filled %.1f%% to %.1f%%, %d above %.0f%% %s" [llength $fills] \
+        [expr {100 * [tcl::mathfunc::min {*}$fills]}] [expr {100 * [tcl::mathfunc::max {*}$fills]}] \
+        [llength $full] [expr {100 * $spare_queue_fill}] [lrange $full 0 1]]]
+}
+
 if {$failures > 0} {
     puts "check_floorplan: $failures failed"
     exit 1
