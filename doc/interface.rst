@@ -202,10 +202,15 @@ modulo 256, the active field is frame N's whole count. Where it is one ahead,
 frame N + 1 has started, and the host then reads LAST_FRAME, whose frame field
 is N and whose active field is frame N's whole count. A frame field of N + 1
 in LAST_FRAME means that frame N + 2 has started too, and frame N's count is
-lost. The reads must come in this order. Reading LAST_FRAME first loses frame
-N's count when frame N + 1 starts between the two reads, because LAST_FRAME
-then returns frame N - 1 and FRAME_STATUS only the started part of frame
-N + 1.
+lost, as it is for any other value of either frame field. The reads must come
+in this order. Reading LAST_FRAME first loses frame N's count when frame N + 1
+starts between the two reads, because LAST_FRAME then returns frame N - 1 and
+FRAME_STATUS only the started part of frame N + 1.
+
+The host reads ID once after each core reset and uses LAST_FRAME only where
+ID is 0x47535003. Every configuration fits the same slot, and on the others
+0x0009 reads 0, whose frame field equals N whenever N is a multiple of 256
+(case M8).
 
 Order where requests meet
 -------------------------

@@ -1182,7 +1182,10 @@ The pool has two parts:
   (the cells of ``u_regs`` and ``u_frame_status``). It is sized for one added
   32-bit register with its read path, the usual change to a register block:
   32 flops behind four clock gates of 8 flops each, a mux2 for each read data
-  bit, and buffers and delay cells for the select's fan-out and for repair.
+  bit, a decode group of two-input gates for two 16-bit address compares, and
+  buffers and delay cells for the select's fan-out and for repair. The decode
+  group was added after review (case M7), since a cluster holds only five
+  nand2 and nor2 gates and the compare alone takes about 25.
 
 .. table:: Spare pool
 
@@ -1205,21 +1208,27 @@ The pool has two parts:
    register    sg13g2_sdfrbpq_1       32
    register    sg13g2_slgcp_1         4
    register    sg13g2_mux2_1          32
+   register    sg13g2_nand2_1         16
+   register    sg13g2_nor2_1          16
+   register    sg13g2_inv_1           4
+   register    sg13g2_a21oi_1         2
+   register    sg13g2_o21ai_1         2
    register    sg13g2_buf_2           8
    register    sg13g2_dlygate4sd3_1   8
-   register    sg13g2_tielo           19
+   register    sg13g2_tielo           29
    register    sg13g2_tiehi           4
    ==========  =====================  =====
 
 The cluster rows give the cells of one cluster, 29 in all, and the register
-rows the whole register pool, 107 cells.
+rows the whole register pool, 157 cells.
 
 Every spare input is tied through a tie cell of its own cluster or of the
 register pool, and no tie cell drives more than 8 inputs, the kit's fanout
 limit. D, the clock gate's GATE and every combinational input are tied low,
-and the flops' RESET_B is tied high. Spare outputs are left open. A cluster
+and the flops' RESET_B is tied high. A spare flop's Q drives only the next stage's SCD in its chain, or the
+chain's scan output, and every other spare output is left open (case M10). A cluster
 thus ties 39 inputs low on five sg13g2_tielo and 4 reset pins high on one
-sg13g2_tiehi, and the register pool ties 148 inputs low on 19 and 32 reset
+sg13g2_tiehi, and the register pool ties 228 inputs low on 29 and 32 reset
 pins high on four.
 
 Each spare clock gate has its CLK on the core clock net, as a sink of the core
@@ -1242,7 +1251,7 @@ The queue regions hold no spare, and with the pool in they keep the speed
 grade's fill of 75% or less, judged at the first global route.
 
 From the cell sizes in the kit's LEF, a cluster takes 500.77 um2 and the
-register pool 3,106.25 um2, of which the spare flops are 254.02 um2 and
+register pool 3,469.13 um2, of which the spare flops are 254.02 um2 and
 2,032.13 um2. These are estimates from the cell sizes, not placed figures. The
 placed pool of run XX has XX clusters and XX cells, XX of them flops, with
 XX um2 of cells, XX% of the placed cells. The seven core chains hold XX and XX
