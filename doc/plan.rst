@@ -1328,6 +1328,37 @@ or TopMetal2. The ECO may change the masks of Metal1 to Metal5 and Via1 to
 Via4. The base layers (every layer up to Cont), TopVia1, TopMetal1 and the
 layers above them must not change.
 
+The estimate below was made before the first trial, from the change mapped
+onto spare masters (92 cells, one of them a tie cell that the spare's own tie
+replaces, and two buffers that only pass bits 23:22 through, which keep their
+nets) and the binding to the base layout of ``gsp_125`` with its spares.
+
+.. table:: Estimate of the metal-only ECO
+
+   =========================  ==================================================
+   item                       estimate
+   =========================  ==================================================
+   spare cells bound          94: 30 sg13g2_sdfrbpq_1 behind 4 sg13g2_slgcp_1,
+                              29 sg13g2_mux2_1, 11 sg13g2_nand2_1, 11
+                              sg13g2_nor2_1, 3 sg13g2_inv_1, 1 sg13g2_a21oi_1,
+                              1 sg13g2_o21ai_1 and 4 sg13g2_buf_2. The two flops
+                              left behind the fourth bound gate take its clock
+                              and leave the pool
+   nets rerouted              211: 60 new nets and 151 nets of the base, of
+                              which 41 are tie nets that lose loads, 30 the
+                              scan chain nets of the bound flops, 29 the present
+                              inputs of the read data bits and the rest the
+                              register outputs that the change reads and one
+                              core reset net. None has wiring on TopVia1 or
+                              TopMetal1
+   masks that change          Via1 to Via4 and Metal2 to Metal5, and Metal1
+                              only where the router patches a pin it reaches
+   masks that stay            every base layer up to Cont, TopVia1, TopMetal1
+                              and above
+   =========================  ==================================================
+
+The sign-off's goal on rerouted nets is twice the estimate, 422.
+
 Finishing
 ---------
 
