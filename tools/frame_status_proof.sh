@@ -33,7 +33,7 @@ synthesize() {
 synthesize ref gsp_frame_status_ref "$clock_gate" "$reference"
 synthesize unit gsp_frame_status "$clock_gate" "$unit"
 
-# Registers are paired one to one by name, so the claim holds from every state of the 36 flops,
+# Registers are paired one to one by name, so the claim holds from every state of the flops,
 # also those that no short run reaches, such as an active count one below its top.
 cat >"$work/job.yaml" <<JOB
 input_paths:
@@ -55,6 +55,15 @@ cd "$work"
 $EQUIV --config job.yaml >proof.log 2>&1
 code=$?
 grep -h 'Verdict' proof.log
+# The checker pairs by function where names differ, which would prove a renamed register too.
+if [ $code -eq 0 ]; then
+    renamed=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["registers"]["renamed_count"])' report.json) \
+        || { echo "FAIL frame-status proof: no renamed count in $work/report.json"; exit 1; }
+    if [ "$renamed" != 0 ]; then
+        echo "FAIL frame-status proof: $renamed registers were paired by function, not by name, see $work/report.json"
+        exit 1
+    fi
+fi
 case $code in
     0) echo "PASS frame-status proof: gsp_frame_status equals the reference counter register by register" ;;
     1) echo "FAIL frame-status proof: gsp_frame_status differs from the reference counter, see $work/proof.log" ;;
