@@ -46,7 +46,9 @@ include flow/flow.mk
 include signoff/own.mk
 include flow/gsp_eco.mk
 include flow/gsp_125.mk
+include flow/meco.mk
 include flow/last_frame.mk
+include flow/gsp_125_meco.mk
 
 # hand-off views of every release
 # At the top, make handoff also writes the views of releases 1.2 and 1.3, whose sub-makes write

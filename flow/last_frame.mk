@@ -66,8 +66,8 @@ meco-phases: $(MECO_DESIGN)
 	@python3 scripts/phase_runs.py $(MECO)/phases.txt $(MECO_PHASE_DIR) $(MECO)/phases_result.txt
 
 # frame status unit with LAST_FRAME against the reference counter of the test patch, register by
-# register. The bad input loads LAST_FRAME at the edge of the first beat's handshake, one edge
-# before the restart.
+# register. The bad inputs load LAST_FRAME at the edge of the first beat's handshake, one edge
+# before the restart, and hold it under another name, which the checker would pair by function.
 MECO_PROOF_DIR := $(MECO)/proof
 MECO_PROOF_REF := $(MECO_SRC)/tb/gsp_frame_status_ref.sv
 MECO_BAD := $(MECO)/bad
@@ -87,6 +87,16 @@ meco-proof-test: $(MECO_DESIGN)
 	@patch -s -p1 -d $(MECO_BAD)/proof/src <$(MECO_EARLY_LOAD)
 	$(call own_expect_fail,meco-proof,$(MECO_BAD)/proof/run.log,^FAIL frame-status proof: gsp_frame_status differs, \
 	    $(PROOF_RUN) $(MECO_PROOF_REF) $(MECO_BAD)/proof/out $(addprefix $(MECO_BAD)/proof/src/,$(ECO_PROOF_UNIT)))
+	@rm -rf $(MECO_BAD)/renamed && mkdir -p $(MECO_BAD)/renamed/src
+	@cd $(MECO_SRC) && cp --parents $(ECO_PROOF_UNIT) $(CURDIR)/$(MECO_BAD)/renamed/src/
+	@sed -i -e 's/^  logic             last_clk;/&\n  logic [31:0]      held_frame;/' \
+	    -e 's/^    last_frame\[\(.*\)\] <=/    held_frame[\1] <=/' \
+	    -e "s/^  assign last_frame\[23:22\] = 2'b00;/  assign held_frame[23:22] = 2'b00;\n  assign last_frame = held_frame;/" \
+	    $(MECO_BAD)/renamed/src/rtl/gsp_frame_status.sv
+	@grep -q 'held_frame\[21:0\] <=' $(MECO_BAD)/renamed/src/rtl/gsp_frame_status.sv \
+	    || { echo "FAIL own-test: the renamed copy of the unit was not made"; exit 1; }
+	$(call own_expect_fail,meco-proof renamed,$(MECO_BAD)/renamed/run.log,^FAIL frame-status proof: .* paired by function, \
+	    $(PROOF_RUN) $(MECO_PROOF_REF) $(MECO_BAD)/renamed/out $(addprefix $(MECO_BAD)/renamed/src/,$(ECO_PROOF_UNIT)))
 
 # the bench on two broken copies of the RTL: LAST_FRAME loaded one edge early, in the run that
 # places reads at the load edge, and LAST_FRAME without its core reset, in the core reset run

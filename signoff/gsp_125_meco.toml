@@ -1,0 +1,106 @@
+# Release 1.4: gsp_125_meco, LAST_FRAME and the ID 0x47535003 as a metal-only ECO on the routed
+# layout of gsp_125. The change is bound to spare cells, so the layout keeps every cell, the base
+# layers and the grid's layers of gsp_125. The design file is the patched copy's at 8.0 ns.
+include = ["signoff/gsp_125_meco.limits.toml", "signoff/chip_grid_sources.toml"]
+design = "build/gsp_125_meco/design.json"
+
+[files]
+synth = "build/gsp_125_meco/synth/gsp.v"
+def = "build/gsp_125_meco/final/gsp.def"
+gds = "build/gsp_125_meco/final/gsp.gds"
+
+[platform]
+lef = [
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+]
+
+# The functional constraints take the core period from CORE_PERIOD_NS.
+[[mode]]
+name = "func"
+sdc = ["constraints/gsp_func.sdc"]
+vars = { CORE_PERIOD_NS = "8.0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gsp_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds"
+
+# clock and reset crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_port.request", "u_regs.acknowledge", "u_regs.core_ready"]
+reason = "register port handshake levels, each through a two-flop gsp_sync. The request enters core_clk, and the acknowledge and the core reset state enter reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_port.hold_we", "u_host_port.hold_addr", "u_host_port.hold_wdata"]
+reason = "held from the accepted request until the register side returns to idle, and copied by the core when the synchronized request starts the access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+reason = "stable while acknowledge is 1, and copied by the register side when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through gsp_reset_sync in the reset's own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds both resets inactive while it shifts"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are those of gsp_125, whose scan flops were swapped in after the floorplan and stitched after the first global placement, the 36 frame status flops and the 188 spare flops among them: seven chains on core_clk of 705 and 706 flops and one on reg_clk of 89. The 30 LAST_FRAME flops are spare flops of those chains, bound in place. The RTL ties scan_out low and reads no scan_in"
+
+# power and drop over the workload's steady streaming, not its table loads
+[power]
+workload = "test=workload"
+from_ns = "activity_start_ns"
+to_ns = "activity_end_ns"
+
+# Only the metal and via layers below TopVia1 change: every cell keeps its master and place, the
+# clock tree keeps its cells and sinks, and TopVia1 and TopMetal1 keep every shape.
+[frozen]
+start = "build/gsp_125/final/gsp.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "clock_tree"]
+layers = ["TopVia1", "TopMetal1"]
+reason = "a metal-only ECO: the change is bound to spare cells of gsp_125's pool and routed on Metal2 to Metal5 with every other net held, so the masks of the base layers, TopVia1 and TopMetal1 stay those of gsp_125"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# twice the estimate of the specification's metal-only ECO section, 211 nets
+[[goal]]
+figure = "nets_rerouted"
+max = 422
