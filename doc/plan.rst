@@ -1215,8 +1215,8 @@ The pool has two parts:
    register    sg13g2_o21ai_1         2
    register    sg13g2_buf_2           8
    register    sg13g2_dlygate4sd3_1   8
-   register    sg13g2_tielo           29
-   register    sg13g2_tiehi           4
+   register    sg13g2_tielo           28
+   register    sg13g2_tiehi           5
    ==========  =====================  =====
 
 The cluster rows give the cells of one cluster, 29 in all, and the register
@@ -1224,21 +1224,23 @@ rows the whole register pool, 157 cells.
 
 Every spare input is tied through a tie cell of its own cluster or of the
 register pool, and no tie cell drives more than 8 inputs, the kit's fanout
-limit. D, the clock gate's GATE and every combinational input are tied low,
-and the flops' RESET_B is tied high. A spare flop's Q drives only the next stage's SCD in its chain, or the
-chain's scan output, and every other spare output is left open (case M10). A cluster
-thus ties 39 inputs low on five sg13g2_tielo and 4 reset pins high on one
-sg13g2_tiehi, and the register pool ties 228 inputs low on 29 and 32 reset
-pins high on four.
+limit. D and every combinational input are tied low, and the flops' RESET_B
+and the clock gates' GATE are tied high. A spare flop's Q drives only the next
+stage's SCD in its chain, or the chain's scan output, and every other spare
+output is left open (case M10). A cluster thus ties 38 inputs low on five
+sg13g2_tielo and 5 pins high on one sg13g2_tiehi, and the register pool ties
+224 inputs low on 28 and 36 pins high on five.
 
 Each spare clock gate has its CLK on the core clock net, as a sink of the core
-tree, its GATE tied low and its SCE on ``scan_en``. Its GCLK clocks the four
+tree, its GATE tied high and its SCE on ``scan_en``. Its GCLK clocks the four
 flops of its cluster, or eight flops of the register pool. The spare flops
 have SCE on ``scan_en`` and are stitched into the seven core chains by location
 like every other flop, with the chains balanced within one flop. In the
-functional mode the spare gates stay closed, so the spare flops take no clock
-edge. In the shift mode SCE opens the gates, and the spare flops shift with
-their chains.
+functional mode they take every core edge and load their tied D, and in the
+shift mode they shift with their chains. A gate tied closed would have saved
+their clock power, but the timer then takes its flops as unclocked in both
+modes, and the scan inputs that they drive are left without a timing check,
+which the sign-off's constraint check fails (case M11, run 38).
 
 The spare combinational cells and the ties carry ``dont_touch``, so that
 repair and resizing leave them. The spare flops and clock gates stay free,

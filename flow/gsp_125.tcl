@@ -40,8 +40,8 @@ set spare_register {
     sg13g2_o21ai_1 2
     sg13g2_buf_2 8
     sg13g2_dlygate4sd3_1 8
-    sg13g2_tielo 29
-    sg13g2_tiehi 4
+    sg13g2_tielo 28
+    sg13g2_tiehi 5
 }
 set spare_cluster_rows 3
 set spare_register_rows 14

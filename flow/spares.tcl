@@ -156,7 +156,9 @@ proc make_pool {pool mix} {
         [$gate findITerm SCE] connect $enable_net
         set gated [odb::dbNet_create $block spare_${pool}_clock_[lsearch -exact $gates $gate]]
         [$gate findITerm GCLK] connect $gated
-        dict lappend pins low [$gate findITerm GATE]
+        # A gate tied closed leaves its flops unclocked in the timer's view, and the scan inputs
+        # that they drive unconstrained in both modes, so the spare gates are tied open.
+        dict lappend pins high [$gate findITerm GATE]
         lappend order $gate
         foreach flop [lrange $flops 0 $share-1] {
             [$flop findITerm CLK] connect $gated

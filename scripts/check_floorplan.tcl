@@ -644,7 +644,7 @@ if {$spare_cells} {
                         && [pool_of [$source getInst]] eq $pool}]
                 }
             } else {
-                set level [expr {$flop && $pin eq "RESET_B" ? "high" : "low"}]
+                set level [expr {($flop && $pin eq "RESET_B") || ($gate && $pin eq "GATE") ? "high" : "low"}]
                 set ok [expr {$source ne "NULL" && [string match spare_* [[$source getInst] getName]]
                     && [pool_of [$source getInst]] eq $pool && [tie_level [$source getInst]] eq $level}]
             }

@@ -242,15 +242,24 @@ foreach clock [all_clocks] {
     if {[llength $gates] == 0} {
         continue
     }
+    # An enable on a tie cell, such as a spare gate's, has no path to time and is counted apart.
     set enables {}
     set enabled [dict create]
+    set tied_enables 0
     foreach gate $gates {
         foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
-            if {![get_property $pin is_clock]} {
-                lappend enables $pin
-                dict set enabled [get_full_name $pin] [get_full_name $gate]
+            if {[get_property $pin is_clock]} continue
+            set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+            if {[llength $drivers] == 1 && [string match sg13g2_tie* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+                incr tied_enables
+                continue
             }
+            lappend enables $pin
+            dict set enabled [get_full_name $pin] [get_full_name $gate]
         }
+    }
+    if {$tied_enables > 0} {
+        show "  $tied_enables clock gate enables on tie cells, not timed"
     }
     foreach {check delay} {setup max hold min} {
         set slacks [dict create]

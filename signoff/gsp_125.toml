@@ -68,7 +68,7 @@ reason = "test mode bypasses the reset synchronizers, and the tester holds both 
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement, the 36 frame status flops among them from the start: seven chains on core_clk of 678 and 679 flops and one on reg_clk of 89. The RTL ties scan_out low and reads no scan_in"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement, the 36 frame status flops and the 188 spare flops among them from the start: seven chains on core_clk of 705 and 706 flops and one on reg_clk of 89. The RTL ties scan_out low and reads no scan_in"
 
 # power and drop over the workload's steady streaming, not its table loads
 [power]
