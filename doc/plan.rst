@@ -1216,7 +1216,7 @@ The pool has two parts:
    register    sg13g2_buf_2           8
    register    sg13g2_dlygate4sd3_1   8
    register    sg13g2_tielo           28
-   register    sg13g2_tiehi           5
+   register    sg13g2_tiehi           4
    ==========  =====================  =====
 
 The cluster rows give the cells of one cluster, 29 in all, and the register

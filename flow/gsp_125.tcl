@@ -41,7 +41,7 @@ set spare_register {
     sg13g2_buf_2 8
     sg13g2_dlygate4sd3_1 8
     sg13g2_tielo 28
-    sg13g2_tiehi 5
+    sg13g2_tiehi 4
 }
 set spare_cluster_rows 3
 set spare_register_rows 14
@@ -54,3 +54,8 @@ set spare_sweeps 20
 set spare_tries 5
 set spare_tie_loads 8
 set spare_queue_fill 0.75
+
+# routing
+# A metal-only change is routed below TopMetal1, which a net that it touches must not hold, so
+# TopMetal1 serves over the macros alone.
+set topmetal_over_macros_only 1

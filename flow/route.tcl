@@ -28,6 +28,47 @@ proc check_congestion {congestion} {
 foreach {layers adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
+
+# A grade that keeps spares for metal-only changes keeps TopMetal1 over the macros alone. Such a
+# change is routed below TopMetal1, so a net that it touches must not hold TopMetal1 wire.
+if {$topmetal_over_macros_only} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set tile [expr {round($topmetal_tile * $units)}]
+    set regions 0
+    for {set y [$core yMin]} {$y < [$core yMax]} {incr y $tile} {
+        set top [expr {min($y + $tile, [$core yMax])}]
+        set start ""
+        for {set x [$core xMin]} {$x <= [$core xMax]} {incr x $tile} {
+            set right [expr {min($x + $tile, [$core xMax])}]
+            set free [expr {$x < [$core xMax]}]
+            foreach macro $macros {
+                lassign $macro mx1 my1 mx2 my2
+                if {$x < $mx2 && $right > $mx1 && $y < $my2 && $top > $my1} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free && $start eq ""} {
+                set start $x
+            } elseif {!$free && $start ne ""} {
+                set_global_routing_region_adjustment [list [expr {double($start) / $units}] [expr {double($y) / $units}] \
+                    [expr {double($x) / $units}] [expr {double($top) / $units}]] -layer TopMetal1 -adjustment 1.0
+                incr regions
+                set start ""
+            }
+        }
+    }
+    puts "TopMetal1 kept off the standard cells in $regions regions"
+}
 file delete -force $congestion
 global_route -guide_file $reports/route.guide -congestion_report_file $congestion -verbose
 check_congestion $congestion

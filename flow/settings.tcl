@@ -97,6 +97,8 @@ set dont_use_cells {
 # spare cells
 # A grade that keeps spare cells for metal-only changes turns them on and gives the pool.
 set spare_cells 0
+set topmetal_over_macros_only 0
+set topmetal_tile 20.0
 
 # clock tree
 # Without sg13g2_buf_16 the buffers ahead of the clock gates, which switch on every cycle, draw

@@ -157,8 +157,9 @@ proc make_pool {pool mix} {
         set gated [odb::dbNet_create $block spare_${pool}_clock_[lsearch -exact $gates $gate]]
         [$gate findITerm GCLK] connect $gated
         # A gate tied closed leaves its flops unclocked in the timer's view, and the scan inputs
-        # that they drive unconstrained in both modes, so the spare gates are tied open.
-        dict lappend pins high [$gate findITerm GATE]
+        # that they drive unconstrained. On scan_en, which the functional constraints leave free,
+        # the gate stays closed in functional use and is timed in both modes.
+        [$gate findITerm GATE] connect $enable_net
         lappend order $gate
         foreach flop [lrange $flops 0 $share-1] {
             [$flop findITerm CLK] connect $gated

@@ -59,6 +59,18 @@ proc driver {net} {
     return NULL
 }
 
+# the net above a string of buffers and inverters
+proc source_net {net} {
+    while {$net ne "NULL"} {
+        set source [driver $net]
+        if {$source eq "NULL" || ![repeater [$source getInst]]} {
+            return $net
+        }
+        set net [[lindex [inputs [$source getInst]] 0] getNet]
+    }
+    return NULL
+}
+
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_box [box $core]
@@ -633,7 +645,9 @@ if {$spare_cells} {
             if {$pin in {SCE SCD}} continue
             set net [$iterm getNet]
             set source [expr {$net eq "NULL" ? "NULL" : [driver $net]}]
-            if {$pin eq "CLK"} {
+            if {$gate && $pin eq "GATE"} {
+                set ok [expr {$net ne "NULL" && [source_net $net] eq [source_net [[$inst findITerm SCE] getNet]]}]
+            } elseif {$pin eq "CLK"} {
                 if {$gate} {
                     set ok [expr {[clock_of $inst] eq $core_clock}]
                 } else {
@@ -644,7 +658,7 @@ if {$spare_cells} {
                         && [pool_of [$source getInst]] eq $pool}]
                 }
             } else {
-                set level [expr {($flop && $pin eq "RESET_B") || ($gate && $pin eq "GATE") ? "high" : "low"}]
+                set level [expr {$flop && $pin eq "RESET_B" ? "high" : "low"}]
                 set ok [expr {$source ne "NULL" && [string match spare_* [[$source getInst] getName]]
                     && [pool_of [$source getInst]] eq $pool && [tie_level [$source getInst]] eq $level}]
             }

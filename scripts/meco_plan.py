@@ -382,7 +382,7 @@ def main():
                 if pin in OUTPUT_PINS:
                     edits.append(f"connect {spare} {pin} {target_net}")
                     continue
-                if (spare, pin) not in tied:
+                if (spare, pin) not in tied and not (spares[spare] == GATE and pin == "GATE"):
                     fail(f"spare pin {spare}/{pin} is not tied")
                 edits += [f"disconnect {spare} {pin}", f"connect {spare} {pin} {target_net}"]
     for port, reg in moved.items():
