@@ -51,10 +51,10 @@ include flow/last_frame.mk
 include flow/gsp_125_meco.mk
 
 # hand-off views of every release
-# At the top, make handoff also writes the views of releases 1.2 and 1.3, whose sub-makes write
+# At the top, make handoff also writes the views of releases 1.2 to 1.4, whose sub-makes write
 # their own under their own HANDOFF_DIR.
 ifeq ($(HANDOFF_DIR),build/gsp/handoff)
-handoff: eco-handoff g125-handoff
+handoff: eco-handoff g125-handoff meco-handoff
 endif
 
 # equivalence
@@ -94,26 +94,29 @@ early: $(EARLY_INPUT) $(FUNC_SDC) $(SHIFT_SDC)
 signoff-ci:
 	signoff run signoff/gsp.toml --only $(CI_CHECKS) --out build/signoff/ci
 
-# The whole run and the project's own checks run on the layout of release 1.1, on the ECO's and on
-# the speed grade's, and any one failing fails the target.
-signoff: all final chip-sources eco-all g125-all
+# The whole run and the project's own checks run on the layouts of releases 1.1 to 1.4, and any
+# one failing fails the target.
+signoff: all final chip-sources eco-all g125-all meco-all
 	status=0; \
 	signoff run signoff/gsp.toml --out build/signoff/gsp || status=1; \
 	$(MAKE) -k own OWN_STAGE=final || status=1; \
 	signoff run signoff/gsp_eco.toml --out build/signoff/gsp_eco || status=1; \
 	$(MAKE) -k eco-own eco-test || status=1; \
 	signoff run signoff/gsp_125.toml --out build/signoff/gsp_125 || status=1; \
-	$(MAKE) -k g125-own g125-rtl-test g125-phases || status=1; \
+	$(MAKE) -k g125-own g125-rtl-test g125-floorplan-test g125-phases || status=1; \
+	signoff run signoff/gsp_125_meco.toml --out build/signoff/gsp_125_meco || status=1; \
+	$(MAKE) -k meco-own meco-rtl-test meco-test meco-route-trial meco-route-test meco-bench meco-phases \
+	    meco-proof meco-proof-test meco-bench-test || status=1; \
 	exit $$status
 
 # landing
 .PHONY: all ci ci-flow clean
-all: synth $(FLOW_TARGETS) equiv chip-sources eco-all g125-all
+all: synth $(FLOW_TARGETS) equiv chip-sources eco-all g125-all meco-all
 
 ci-flow: $(FLOW_CI_TARGETS) equiv
 
 ci: signoff-ci own-collision own-queue-checks own-reset ci-flow early eco-signoff-ci eco-proof eco-proof-test \
-    eco-bench-test g125-ci
+    eco-bench-test g125-ci meco-ci meco-bench-test
 
 clean:
 	rm -rf $(BUILD) build/signoff

@@ -14,7 +14,11 @@ added G1 to G5. The frame status register of release 1.2 was reviewed against
 the requirements, the plan and the changed specification, and added S1 to S4.
 The closure plan of the 125 MHz speed grade was reviewed against the
 requirements, the plan's section and the classes measured on the layout of
-release 1.2 at 8.0 ns, and added T1 to T5.
+release 1.2 at 8.0 ns, and added T1 to T5. The plan of release 1.4, the
+spare pool and the metal-only ECO, was reviewed before design work (M1 to M5),
+and the specification written from it was reviewed against the requirements by
+a reviewer who had no part in it, which added M6 to M10. The first whole
+sign-off of the base with spares added M11.
 Each row gives the failing
 case, its severity, the fix now in the specification, and the testbench run or
 layout run that covers it. The testbench runs are named by their ``+test``
@@ -222,4 +226,54 @@ value.
          times them with 0.19 ns of setup and 0.09 ns              and 0.09 ns of hold that sign-off does not see, so
          of hold pessimism that sign-off removes                   hold repair buffers the paths. Sign-off meets them
                                                                    with the buffers, and no setting changed
+   M1    A plain incremental route of the changed nets   serious   The changed nets are routed in a session from the   the stage's layer comparisons and
+         on the routed layout moves neighbouring nets              DEF in which every other net is special wiring, on  ``make meco-route-test``; sign-off
+         (release 1.2's stage changed 740 nets) and                Metal2 to Metal5, and spliced back. The stage       ``frozen`` on ``gsp_125_meco``
+         lifts wires to TopMetal1, where signal nets               compares TopVia1 and TopMetal1 with ``gsp_125``'s   (run 43)
+         already run over the macros, so the frozen                before it writes the layout
+         layers change
+   M2    The host reads LAST_FRAME before FRAME_STATUS,  serious   The host reads FRAME_STATUS first and LAST_FRAME    ``backpressure``, which hands out
+         and frame N + 1 starts between the reads, so              only where the frame field is one ahead. The        frame N + 1's first beat between
+         FRAME_STATUS returns only the started part of             interface specification gives the order once        the two reads
+         frame N + 1 and frame N's count is lost again
+   M3    ``dont_touch`` on the spare clock gates stops   moderate  ``dont_touch`` on spare combinational cells and     the clock tree stage of run 42 and
+         the tree builder, which rewires each sink's               ties alone. Spare flops and gates stay free, and    the binding log of run 43
+         clock pin, and the reconnection of a bound                the ECO clears ``dont_touch`` only on the cells it
+         gate's pins                                               binds
+   M4    950 spare cells in clusters of 25 give about    moderate  A register pool beside the register file and frame  the floorplan check (pool against
+         22 flops a chain, and the 150 um rule leaves 2            status, sized for one added 32-bit register with    the specification's table) and the
+         to 4 clusters beside the register file, too               its read path, on top of the coverage pool          bound spares of run 43
+         few for a 32-bit register
+   M5    The coverage rule puts clusters into the        moderate  The queue regions are exempt from the coverage      the floorplan check's region fill,
+         record queue regions, and one cluster lifts a             rule, and with the spares in they keep 75% or less  and global route of run 42 with no
+         region from 74.1% to 80.0%, above the fill at                                                                 overflow
+         which run 31 overflowed
+   M6    Nothing checks that the ECO stays in the metal  serious   The stage compares every cell's master, status,     ``make meco-test``: an added delay
+         layers: one added delay cell or one resized               place and orientation, the die, rows and pins with  cell and a resized mux2 fail;
+         mux2 would still pass the TopVia1 and                     ``gsp_125``'s and stops on any change. Repair       sign-off ``frozen`` and the goals
+         TopMetal1 comparison                                      binds spares alone. The sign-off's ``[frozen]``     on cells (run 43)
+                                                                   table keeps base layers, placement and the clock
+                                                                   tree
+   M7    The register pool has no gates for the address  serious   A decode group in the register pool, 16 nand2, 16   the bound spares of run 43, whose
+         compares: the change mapped onto spare masters            nor2, 4 inverters, 2 a21oi and 2 o21ai, enough for  decode comes from the register
+         needs about 25 nand2, nor2 and inverters, and             two 16-bit compares                                 pool
+         a cluster holds five nand2 and nor2
+   M8    On ``gsp``, ``gsp_eco`` and ``gsp_125``         moderate  The host reads ID once after each core reset and    not simulated: the bench of
+         address 0x0009 reads 0, whose frame field                 uses LAST_FRAME only where ID is 0x47535003         ``gsp_125`` is locked with its
+         equals N when N is a multiple of 256, so the                                                                  function, and the LAST_FRAME bench
+         release 1.4 host procedure takes a count of 0                                                                 checks ID in every run
+         and stops refreshing
+   M9    30 asynchronous reset pins on LAST_FRAME need   moderate  LAST_FRAME takes no asynchronous reset. Its gate    ``core_reset`` and
+         the core reset tree, whose leaf nets are                  opens during a core reset, when the counts are 0,   ``both_resets``, and ``make meco-
+         mostly at the kit's fanout limit of 8, and use            so it clears at the core edges of the reset, and    bench-test``, whose copy without
+         up four of the register pool's buffers                    only the gate's enable reads the reset              the reset term fails
+   M10   The specification left every spare output       minor     A spare flop's Q drives only its chain's next scan  the floorplan check's tie and
+         open, but a stitched spare flop drives the                input or scan output. The flops behind a bound      chain items, and the bound spares
+         next stage's scan input, and two flops behind             gate count as used                                  of run 43
+         the fourth bound gate leave the pool
+   M11   With GATE tied low, the timer takes the spare   serious   Both GATE and SCE of each spare gate are on         the sign-off's ``constrained``
+         flops as unclocked in both modes, and the                 ``scan_en``, which the functional constraints       check, failing in run 38 and
+         sign-off's constraint check finds the 59 scan             leave free. The gates stay closed in functional     passing in run 42, and the power
+         inputs that they drive unconstrained                      use and are timed in both modes. A GATE tied high   runs of run 42
+                                                                   raised partial load by 1.9 points
    ====  ==============================================  ========  ==================================================  ==================================

@@ -1224,23 +1224,26 @@ rows the whole register pool, 157 cells.
 
 Every spare input is tied through a tie cell of its own cluster or of the
 register pool, and no tie cell drives more than 8 inputs, the kit's fanout
-limit. D and every combinational input are tied low, and the flops' RESET_B
-and the clock gates' GATE are tied high. A spare flop's Q drives only the next
-stage's SCD in its chain, or the chain's scan output, and every other spare
-output is left open (case M10). A cluster thus ties 38 inputs low on five
-sg13g2_tielo and 5 pins high on one sg13g2_tiehi, and the register pool ties
-224 inputs low on 28 and 36 pins high on five.
+limit. D and every combinational input are tied low, and the flops' RESET_B is
+tied high. A spare flop's Q drives only the next stage's SCD in its chain, or
+the chain's scan output, and every other spare output is left open (case
+M10). A cluster thus ties 38 inputs low on five sg13g2_tielo and 4 reset pins
+high on one sg13g2_tiehi, and the register pool ties 224 inputs low on 28 and
+32 reset pins high on four.
 
 Each spare clock gate has its CLK on the core clock net, as a sink of the core
-tree, its GATE tied high and its SCE on ``scan_en``. Its GCLK clocks the four
-flops of its cluster, or eight flops of the register pool. The spare flops
-have SCE on ``scan_en`` and are stitched into the seven core chains by location
-like every other flop, with the chains balanced within one flop. In the
-functional mode they take every core edge and load their tied D, and in the
-shift mode they shift with their chains. A gate tied closed would have saved
-their clock power, but the timer then takes its flops as unclocked in both
-modes, and the scan inputs that they drive are left without a timing check,
-which the sign-off's constraint check fails (case M11, run 38).
+tree, and both GATE and SCE on ``scan_en``. Its GCLK clocks the four flops of
+its cluster, or eight flops of the register pool. The spare flops have SCE on
+``scan_en`` and are stitched into the seven core chains by location like every
+other flop, with the chains balanced within one flop. In functional use
+``scan_en`` is 0, so the gates stay closed and the spare flops take no clock
+edge, and in the shift mode they shift with their chains. The functional
+constraints leave ``scan_en`` free, so the timer takes each spare gate as
+enabled and times the spare flops in both modes. A GATE tied low would make
+the spare flops unclocked in the timer's view, and the scan inputs that they
+drive would have no timing check, which the sign-off's constraint check fails
+(case M11, run 38). A GATE tied high would clock them in functional use and
+raised partial load by 1.9 points (run 40).
 
 The spare combinational cells and the ties carry ``dont_touch``, so that
 repair and resizing leave them. The spare flops and clock gates stay free,
@@ -1254,11 +1257,14 @@ grade's fill of 75% or less, judged at the first global route.
 
 From the cell sizes in the kit's LEF, a cluster takes 500.77 um2 and the
 register pool 3,469.13 um2, of which the spare flops are 254.02 um2 and
-2,032.13 um2. These are estimates from the cell sizes, not placed figures. The
-placed pool of run XX has XX clusters and XX cells, XX of them flops, with
-XX um2 of cells, XX% of the placed cells. The seven core chains hold XX and XX
-flops. At the typical corner the pool adds XX mW at full load, XX mW at
-partial load and XX mW idle, so partial load is XX% of full load.
+2,032.13 um2. The placed pool of run 42 has 39 clusters and the register pool,
+1,287 cells with 188 flops and 22,992 um2, 3.9% of the 33,242 standard cells
+and 4.0% of their area. The furthest standard cell outside the queue regions
+lies 149.4 um from a cluster centre. The seven core chains hold 705 and 706
+flops. At the typical corner and 8.0 ns the pool and its repair add 0.51 mW at
+full load (30.15 mW), 0.38 mW at partial load (14.01 mW) and 0.31 mW idle
+(2.33 mW) to release 1.3's standard-cell power, so partial load is 46.5% of
+full load against 46.0% (run 42).
 
 Metal-only ECO
 --------------

@@ -138,7 +138,8 @@ $(MECO_LAYOUT)/eco.png: $(MECO_LAYOUT)/gsp.def $(MECO_STAGE)/bindings.txt flow/h
 meco-pictures: $(G125_FINAL)/spares.png $(MECO_LAYOUT)/eco.png
 
 # hand-off views of the ECO's layout, by the flow's own rules on its final database, which the
-# sub-make must not rebuild. The LEF must equal gsp_125's apart from comment lines.
+# sub-make must not rebuild. The LEF must equal gsp_125's apart from comment lines and the order
+# of its pins.
 MECO_HANDOFF_DIR := $(MECO)/handoff
 MECO_KEEP := $(addprefix -o $(MECO_LAYOUT)/,gsp.odb gsp.def gsp.v gsp.gds gsp.spef inputs.sha256)
 
@@ -146,14 +147,13 @@ MECO_KEEP := $(addprefix -o $(MECO_LAYOUT)/,gsp.odb gsp.def gsp.v gsp.gds gsp.sp
 meco-handoff-views: $(MECO_LAYOUT)/gsp.gds
 	$(MECO_MAKE) $(MECO_KEEP) handoff HANDOFF_DIR=$(MECO_HANDOFF_DIR)
 
-$(MECO_HANDOFF_DIR)/lef_compare.txt: $(MECO_HANDOFF_DIR)/checks.txt $(G125_HANDOFF_DIR)/gsp.lef
-	@$(call lef_same,$(G125_HANDOFF_DIR)/gsp.lef,$(MECO_HANDOFF_DIR)/gsp.lef) >$(MECO_HANDOFF_DIR)/lef_diff.txt \
-	    || { echo "FAIL handoff: the ECO's LEF differs from gsp_125's beyond comment lines"; \
-	        head -n 20 $(MECO_HANDOFF_DIR)/lef_diff.txt; exit 1; }
+$(MECO_HANDOFF_DIR)/lef_compare.txt: $(MECO_HANDOFF_DIR)/checks.txt $(G125_HANDOFF_DIR)/gsp.lef scripts/lef_compare.py
+	@python3 scripts/lef_compare.py $(G125_HANDOFF_DIR)/gsp.lef $(MECO_HANDOFF_DIR)/gsp.lef >$(MECO_HANDOFF_DIR)/lef_diff.txt \
+	    || { cat $(MECO_HANDOFF_DIR)/lef_diff.txt; exit 1; }
 	@sed '0,/^ *RECT /s/RECT \+\([0-9]\)/RECT 1\1/' $(MECO_HANDOFF_DIR)/gsp.lef >$(MECO_HANDOFF_DIR)/bad/shifted.lef
-	@if $(call lef_same,$(G125_HANDOFF_DIR)/gsp.lef,$(MECO_HANDOFF_DIR)/bad/shifted.lef) >/dev/null; then \
+	@if python3 scripts/lef_compare.py $(G125_HANDOFF_DIR)/gsp.lef $(MECO_HANDOFF_DIR)/bad/shifted.lef >/dev/null; then \
 	    echo "FAIL handoff: the LEF comparison passed a LEF with a shifted pin"; exit 1; fi
-	@{ echo "lef_compare PASS: $(MECO_HANDOFF_DIR)/gsp.lef equals $(G125_HANDOFF_DIR)/gsp.lef apart from comment lines"; \
+	@{ cat $(MECO_HANDOFF_DIR)/lef_diff.txt; \
 	    echo "lef_compare fails on the bad input $(MECO_HANDOFF_DIR)/bad/shifted.lef"; } | tee $@
 
 meco-handoff: meco-handoff-views g125-handoff
