@@ -47,6 +47,13 @@ standard cells without filler, in um2.
    34   speed-grade-125   whole sign-off, PASS        +0.266   0      +0.054   0         0      547,541
    35   release-1.3       make signoff, clean clone   +0.266   0      +0.054   0         0      547,541
    36   release-1.3       release sign-off, PASS      +0.266   0      +0.054   0         0      547,541
+   37   spare-pool        routed, extracted, GDS      +0.059   0      +0.016   0         0      \-
+   38   spare-pool        whole sign-off, stopped     +0.069   0      +0.029   0         \-     \-
+   39   spare-pool        ECO trials, routed          +0.069   0      +0.028   0         0      \-
+   40   spare-pool        timing and power, rejected  +0.265   0      +0.099   0         \-     \-
+   41   spare-pool        ECO stopped, TopMetal1      +0.072   0      +0.029   0         0      \-
+   42   spare-pool        whole sign-off, PASS        +0.269   0      +0.094   0         0      578,284
+   43   spare-pool        ECO whole sign-off, PASS    +0.269   0      +0.100   0         0      578,284
    ===  ================  ==========================  =======  =====  =======  ========  =====  =======
 
 Runs 1 to 5, 8, 10, 11 and 17 give the flow's own timing, on placement estimates before
@@ -74,8 +81,13 @@ of 24,182 cells, with the record queue, and runs 17 to 20 from the same netlist.
 Runs 21 to 24 are built from one of 24,498 cells, with the queue's write
 groups, and runs 25 to 27 from that layout and the patched copy's netlist of 24,750 cells.
 Runs 31 to 34 are built from the patched copy synthesized at 8.0 ns, 24,799 cells.
+Runs 37 to 42 are built from the same netlist with the spare pool, and run 43 binds the
+LAST_FRAME change, the patched copy of release 1.4 synthesized at 8.0 ns in 24,850 cells, to
+the spares of run 42.
 ``signoff.csv`` holds the main figures of run 22 for ``gsp``, of run 27 for ``gsp_eco`` and of
-run 34 for ``gsp_125``, written by the sign-off command's ``--record``.
+run 42 for ``gsp_125`` and of run 43 for ``gsp_125_meco``, written by the sign-off command's
+``--record``. ``spare-pool.png`` and ``metal-only-eco.png`` show the layouts of runs 42 and 43 with
+the spares, and the bound spares and rerouted nets, highlighted by ``flow/highlight_picture.tcl``.
 
 The pictures ``sram-clock-lift.png``, ``first-route.png``,
 ``eco-hold-margin.png``, ``route-congestion.png``, ``rtl-freeze.png``,

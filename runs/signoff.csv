@@ -20,19 +20,36 @@ gsp_125,bench_activity_end_ns,404044
 gsp_125,bench_activity_start_ns,371196
 gsp_125,bench_latency_cycles,9
 gsp_125,bench_mpix_per_s,500
-gsp_125,cell_area_um2,547541
+gsp_125,cell_area_um2,578284
 gsp_125,core_area_um2,2.19811e+06
 gsp_125,die_area_um2,2.26473e+06
 gsp_125,excepted_endpoints,1750
 gsp_125,exceptions,18
-gsp_125,hold_slack_ns,0.054327
+gsp_125,hold_slack_ns,0.094048
 gsp_125,max_delays_ns,68
 gsp_125,period_ns,8
-gsp_125,power_mw,77.6528
-gsp_125,setup_slack_ns,0.265541
+gsp_125,power_mw,78.1519
+gsp_125,setup_slack_ns,0.269477
 gsp_125,synth_cells,24799
-gsp_125,timed_endpoints,26931
-gsp_125,wire_length_um,2.17556e+06
+gsp_125,timed_endpoints,27581
+gsp_125,wire_length_um,2.23405e+06
+gsp_125_meco,bench_activity_end_ns,404044
+gsp_125_meco,bench_activity_start_ns,371196
+gsp_125_meco,bench_latency_cycles,9
+gsp_125_meco,bench_mpix_per_s,500
+gsp_125_meco,cell_area_um2,578284
+gsp_125_meco,core_area_um2,2.19811e+06
+gsp_125_meco,die_area_um2,2.26473e+06
+gsp_125_meco,excepted_endpoints,1758
+gsp_125_meco,exceptions,18
+gsp_125_meco,hold_slack_ns,0.100389
+gsp_125_meco,max_delays_ns,68
+gsp_125_meco,period_ns,8
+gsp_125_meco,power_mw,78.2239
+gsp_125_meco,setup_slack_ns,0.269476
+gsp_125_meco,synth_cells,24850
+gsp_125_meco,timed_endpoints,27645
+gsp_125_meco,wire_length_um,2.26165e+06
 gsp_eco,bench_activity_end_ns,406982
 gsp_eco,bench_activity_start_ns,371281
 gsp_eco,bench_latency_cycles,9
