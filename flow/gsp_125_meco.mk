@@ -20,7 +20,11 @@ SPARE_MASTERS := sg13g2_dfrbpq_1,sg13g2_slgcp_1,sg13g2_inv_1,sg13g2_nand2_1,sg13
 .PHONY: meco-synth meco-map meco-layout meco-all
 
 # synthesis of the patched copy at 8.0 ns, which the equivalence proof takes as its reference
+# The netlist is also a file target, since the top's hand-off reaches the ECO before meco-all does.
 meco-synth: $(MECO_DESIGN)
+	$(MECO_MAKE) synth
+
+$(MECO_SYNTH_NETLIST): $(MECO_DESIGN)
 	$(MECO_MAKE) synth
 
 # changed cones and the change mapped onto spare masters
