@@ -1088,12 +1088,18 @@ route against the measured classes.
                                                             routing left one edge at the top of lane 3's
                                                             first region a track over its capacity (run
                                                             31). At 75% each region is two rows taller
+   spare pool (``spare_cells``)    off         on, from     later metal-only changes (Spare pool)
+                                               release 1.4
+   TopMetal1 over the macros       off         on, from     a net that a metal-only change touches must
+   alone                                       release 1.4  hold no TopMetal1 wire (run 41), set by
+                                                            ``topmetal_over_macros_only``
    ==============================  ==========  ===========  ==============================================
 
 Everything else is that of ``gsp``: the floorplan, the macro and pin placement
 and the power grid, the scan swap and the stitch by location (seven core
-chains of 678 and 679 flops, the 36 frame status flops among them from the
-start, and one register chain of 89), the clock tree settings, the repair
+chains of 678 and 679 flops in release 1.3, 705 and 706 with the spare flops
+from release 1.4, the 36 frame status flops among them from the start, and one
+register chain of 89), the clock tree settings, the repair
 margins of 0.05 ns for setup and 0.1 ns for hold, the routing adjustments and
 the ECO stage. The flow times with the kit's Liberty, whose standard cells
 (revision 0.1.4) are 3 to 5% slower than the platform's copy (revision 0.1.3)
