@@ -20,12 +20,15 @@ SPARE_MASTERS := sg13g2_dfrbpq_1,sg13g2_slgcp_1,sg13g2_inv_1,sg13g2_nand2_1,sg13
 .PHONY: meco-synth meco-map meco-layout meco-all
 
 # synthesis of the patched copy at 8.0 ns, which the equivalence proof takes as its reference
-# The netlist is also a file target, since the top's hand-off reaches the ECO before meco-all does.
+# The netlist is also a file target, since the top's hand-off reaches the ECO before meco-all does,
+# outside the sub-make whose own synthesis rule makes it.
 meco-synth: $(MECO_DESIGN)
 	$(MECO_MAKE) synth
 
+ifneq ($(BUILD),$(MECO))
 $(MECO_SYNTH_NETLIST): $(MECO_DESIGN)
 	$(MECO_MAKE) synth
+endif
 
 # changed cones and the change mapped onto spare masters
 # The cones of the patched synthesis name the registers that the change adds and those whose input
