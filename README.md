@@ -23,7 +23,7 @@ MHz block. Release 1.4 gives the 125 MHz grade `gsp_125` a spare pool, and `gsp_
 metal-only ECO on it. Figures come from run 27 for release 1.2 and from runs 42 and 43 for release
 1.4, the whole sign-offs that wrote their rows of `runs/signoff.csv`, and from the project's own
 checks on those layouts ([runs/spare-pool.rst](runs/spare-pool.rst)). The release run of release
-1.4, `make signoff` on a clean clone of commit be448fb, has not yet been recorded. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV derates and
+1.4, `make signoff` on a clean clone of commit b27fdf8, has not yet been recorded. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV derates and
 extracted parasitics, and hold also at the typical and fast corners.
 
 | target | specification | 115 MHz, release 1.2 | 125 MHz with spares, release 1.4 | metal-only ECO, release 1.4 |
@@ -70,14 +70,14 @@ at 8.0 ns. SRAM power rests on the SRAMs' Liberty alone. All figures are estimat
 
 ## Status
 
-Release 1.4 is commit be448fb. It gives `gsp_125` a pool of 1,287 spare cells, 39 clusters over
+Release 1.4 is commit b27fdf8. It gives `gsp_125` a pool of 1,287 spare cells, 39 clusters over
 the standard-cell area and a register pool beside the register file, with the spare flops in the
 scan chains, and adds `gsp_125_meco`: LAST_FRAME (0x0009) and the ID 0x47535003, the RTL and test
 changes as patches in `eco/`, bound to 94 of those spares and routed on Metal2 to Metal5 with every
 other net held, so that its base layers, TopVia1 and TopMetal1 are those of `gsp_125`
 ([runs/spare-pool.rst](runs/spare-pool.rst)). The whole sign-offs of `gsp_125` (run 42) and
 `gsp_125_meco` (run 43) gave SIGNOFF PASS with `--record`, and the final DEFs of `gsp` and
-`gsp_eco` built at this release equal by checksum those of release 1.3. Commits after be448fb add
+`gsp_eco` built at this release equal by checksum those of release 1.3. Commits after b27fdf8 add
 only records and documents.
 The block is **not signed off**: the project's own power check fails on all four layouts, since
 partial load draws more than 40% of full load, and the sign-off command does not judge that
