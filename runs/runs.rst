@@ -54,6 +54,7 @@ standard cells without filler, in um2.
    41   spare-pool        ECO stopped, TopMetal1      +0.072   0      +0.029   0         0      \-
    42   spare-pool        whole sign-off, PASS        +0.269   0      +0.094   0         0      578,284
    43   spare-pool        ECO whole sign-off, PASS    +0.269   0      +0.100   0         0      578,284
+   44   release-1.4       make signoff, clean clone   +0.269   0      +0.094   0         0      578,284
    ===  ================  ==========================  =======  =====  =======  ========  =====  =======
 
 Runs 1 to 5, 8, 10, 11 and 17 give the flow's own timing, on placement estimates before

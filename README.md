@@ -20,10 +20,11 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 Release 1.2 (configuration `gsp_eco`, the frame status ECO on the layout of release 1.1) is the 115
 MHz block. Release 1.4 gives the 125 MHz grade `gsp_125` a spare pool, and `gsp_125_meco` is the
-metal-only ECO on it. Figures come from run 27 for release 1.2 and from runs 42 and 43 for release
-1.4, the whole sign-offs that wrote their rows of `runs/signoff.csv`, and from the project's own
-checks on those layouts ([runs/spare-pool.rst](runs/spare-pool.rst)). The release run of release
-1.4, `make signoff` on a clean clone of commit b27fdf8, has not yet been recorded. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV derates and
+metal-only ECO on it. Figures come from the release run of release 1.4, run 44, which is `make
+signoff` on a clean clone of commit b27fdf8: its whole sign-off of each configuration and the
+project's own checks on each layout ([runs/release-1.4.rst](runs/release-1.4.rst)). They equal
+those of run 27 for release 1.2 and of runs 42 and 43 for release 1.4, which wrote their rows of
+`runs/signoff.csv`. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV derates and
 extracted parasitics, and hold also at the typical and fast corners.
 
 | target | specification | 115 MHz, release 1.2 | 125 MHz with spares, release 1.4 | metal-only ECO, release 1.4 |
@@ -75,10 +76,12 @@ the standard-cell area and a register pool beside the register file, with the sp
 scan chains, and adds `gsp_125_meco`: LAST_FRAME (0x0009) and the ID 0x47535003, the RTL and test
 changes as patches in `eco/`, bound to 94 of those spares and routed on Metal2 to Metal5 with every
 other net held, so that its base layers, TopVia1 and TopMetal1 are those of `gsp_125`
-([runs/spare-pool.rst](runs/spare-pool.rst)). The whole sign-offs of `gsp_125` (run 42) and
-`gsp_125_meco` (run 43) gave SIGNOFF PASS with `--record`, and the final DEFs of `gsp` and
-`gsp_eco` built at this release equal by checksum those of release 1.3. Commits after b27fdf8 add
-only records and documents.
+([runs/spare-pool.rst](runs/spare-pool.rst)). `make signoff` on a clean clone of b27fdf8 (run 44)
+rebuilt all four layouts and every view and gave SIGNOFF PASS for `gsp`, `gsp_eco`, `gsp_125` and
+`gsp_125_meco`, each with `record` passing, and every figure above; the final DEFs of `gsp` and
+`gsp_eco` equal by checksum those of release 1.3, and those of `gsp_125` and `gsp_125_meco` those
+of runs 42 and 43. `signoff run --release` on that build gave SIGNOFF PASS for `gsp_125` and
+`gsp_125_meco`. Commits after b27fdf8 add only records and documents.
 The block is **not signed off**: the project's own power check fails on all four layouts, since
 partial load draws more than 40% of full load, and the sign-off command does not judge that
 check.
