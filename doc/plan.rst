@@ -1373,6 +1373,197 @@ nets) and the binding to the base layout of ``gsp_125`` with its spares.
 
 The sign-off's goal on rerouted nets is twice the estimate, 422.
 
+Compact outline
+---------------
+
+Release 1.5 adds ``gsp_compact``, the function of release 1.4 at 115 MHz in a
+smaller die for a lower-cost controller. It is the RTL of release 1.1 with the
+frame status and LAST_FRAME patches (ID 0x47535003), the same patched copy as
+``gsp_125_meco``, synthesized at the 8.695 ns core period of ``gsp`` and laid
+out afresh in ``build/gsp_compact`` by the flow's own scripts, with the
+settings of ``flow/gsp_compact.tcl``. It carries a spare pool by the rules of
+the Spare pool section. Every limit of ``gsp_eco`` holds, and the die area may
+be at most 1,925,000 um2, 85% of release 1.2's die of 2,264,734 um2. The ports,
+their edges and their order along each edge are release 1.2's, so the register
+map, the ID and the host's procedure are those of ``gsp_125_meco``. The pin
+positions follow the shorter edges, so the compact is a hard macro with a LEF
+of its own.
+
+Netlist
+^^^^^^^
+
+The figures of this section come from the patched copy synthesized at 8.695 ns
+(``make compact-synth``), before the first placement.
+
+.. table::
+
+   =====================================  ===========  ===========  ============
+   figure                                 release 1.2  release 1.4  compact
+   =====================================  ===========  ===========  ============
+   synthesized cells                      24,758       24,858       24,896
+   flops                                  4,841        4,871        4,871
+   standard-cell area, um2                425,524      425,992      428,074
+   scan swap, um2                         70,268       70,704       70,704
+   =====================================  ===========  ===========  ============
+
+Release 1.4's netlist is ``gsp_125_meco``'s at 8.0 ns, and the compact's is
+2,082 um2 larger at 8.695 ns, because the two periods map the same logic
+differently. The spare pool of the Spare pool section adds about 23,000 um2 at
+placement (1,287 cells and 22,992 um2 in run 42).
+
+Outline
+^^^^^^^
+
+The outline is derived downward from the die goal, since rounding a core of
+the right area up to whole sites and rows lands over it (review case C4). The
+margins stay 10.08 um west and east and 11.34 um south and north. At four
+slices of 897 sites and 286 rows the die is 1742.40 x 1103.76 um,
+1,923,191 um2. One more site a slice gives 1,925,310 um2 and one more row
+1,929,779 um2, both over the goal, so this is the largest outline near 1.6 to
+1 (1.593) under it.
+
+At the floorplan the scanned cells and the macros fill 63.9% of the core, and
+66.1% with the 8% allowance for the clock tree, the scan enable tree, port
+buffers and repair. At 54% the same cells would need about 2.28 mm2 of core,
+more than release 1.2 has, so the compact's starting utilization is its own
+requirement (review case C3). The floorplan check holds ``gsp``, ``gsp_eco``
+and ``gsp_125`` to 51% to 55% and the compact to the window of the table
+below. With the spare pool placed the compact starts at about 65%, and about
+68% is expected once routed.
+
+Slices, macros and the south band
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The data-flow plan of the Floorplan section holds. Each slice is 430.56 um
+wide, the macros keep their orientations and their distances to the slice
+edges, and the channel between the two tables of a lane is what the slice
+leaves, 430.56 - 10 - 118.78 - 191.34 = 110.44 um. The channel carries both
+tables' pin access, the capture registers, interpolation and blend, and its
+routability is judged on the congestion map of the first global route. The
+model tables span y = 307.94 to 1092.42 um and the waveform tables
+y = 675.78 to 1092.42 um, so the south band below the model tables is
+296.60 um tall, with their keep-out at y = 302.94 um. The keep-outs and
+blockages are those of the Keep-outs section.
+
+.. table::
+
+   ====  ==================  ==================  =====================
+   lane  slice x (um)        model table x (um)  waveform table x (um)
+   ====  ==================  ==================  =====================
+   0     10.08 to 440.64     15.08 to 133.86     244.30 to 435.64
+   1     440.64 to 871.20    445.64 to 564.42    674.86 to 866.20
+   2     871.20 to 1301.76   876.20 to 994.98    1105.42 to 1296.76
+   3     1301.76 to 1732.32  1306.76 to 1425.54  1535.98 to 1727.32
+   ====  ==================  ==================  =====================
+
+Pins
+^^^^
+
+The 410 south pins at 4.32 um would span 1766.88 um, more than the die. At
+3.84 um, the next pitch on the 0.48 um tracks, a centred row would carry the
+end bytes of lanes 0 and 3 out of their slices (review case C1). Each lane's
+96 pins therefore stand as one group under its own slice: lanes 0 and 3 are
+centred on their slices, and lanes 1 and 2 are moved outward until one pitch
+parts them from the central group, which stays centred on the edge. The pin
+file is written by the same generator from the same order, with the south row
+split into the groups ``queue0`` to ``queue3`` and ``dma``. The west row's
+105 pins at 3.36 um would reach above lane 0's model table, so they take a
+2.52 um pitch on Metal3, six 0.42 um tracks. The north pins keep 4.32 um.
+
+.. table::
+
+   ======  ============  ======  ====  =======================
+   edge    group         pitch   pins  from, to (um)
+   ======  ============  ======  ====  =======================
+   south   ``queue0``    3.84    96    x = 42.72 to 407.52
+   south   ``queue1``    3.84    96    x = 454.56 to 819.36
+   south   ``dma``       3.84    26    x = 823.20 to 919.20
+   south   ``queue2``    3.84    96    x = 923.04 to 1287.84
+   south   ``queue3``    3.84    96    x = 1334.88 to 1699.68
+   north   drive pins    4.32    10    over each channel and the centre
+   west    ``host``      2.52    105   y = 31.50 to 293.58
+   ======  ============  ======  ====  =======================
+
+Record queue regions
+^^^^^^^^^^^^^^^^^^^^
+
+At 3.84 um a byte's 16 pins span 57.80 um. A region 4 um in from them, as in
+``gsp``, would be 49.80 um wide, which holds two sg13g2_sdfrbpq_1 flops of
+16.80 um a row and could not be legalized at the fill of the area rule (review
+case C2). In the compact each region stands 2.5 um in from the outer pins and
+is 52.80 um wide, three flops a row, and its rows are counted in whole cells:
+as many rows as its cells need at 80% of three a row. The eleven entry clock
+gates are spread two to a byte, entry k's gate with byte k / 2, so bytes 0 to 4
+hold 90 cells and byte 5 holds 89. Every region then takes 38 rows, 114 places,
+from the core's south edge to y = 154.98 um, and fills about 74.5% of its area.
+Neighbouring regions of a lane stand 8.64 um apart.
+
+.. table::
+
+   ====  ===============================
+   lane  regions of bytes 0 to 5, x (um)
+   ====  ===============================
+   0     45.12 to 405.12
+   1     456.96 to 816.96
+   2     925.44 to 1285.44
+   3     1337.28 to 1697.28
+   ====  ===============================
+
+Power grid
+^^^^^^^^^^
+
+The straps follow the rules of the Power grid section. The grid has 28 pairs,
+seven in each slice, one of them in the channel. Their centres in slice 0 are
+51.96, 114.36, 189.24, 263.64, 313.08, 362.52 and 422.52 um, and the other
+slices repeat them at 430.56 um steps, except that the last pair of lane 3
+stands at 1695.96 um.
+
+Spare pool
+^^^^^^^^^^
+
+The pool has the mix of the Spare pool section's table, placed by the same
+rules: the register pool beside the register file and frame status logic, and
+as many clusters as it takes for every standard cell outside the queue
+regions to lie within 150 um of a cluster's centre. The feet of the 8.64 um
+gaps between the regions are the hardest sites to cover. A cluster of three
+rows standing right above a region has its centre at y = 160.65 um, 147.42 um
+above the centres of the first row, so it covers a gap's foot only within
+about 28 um of the gap in x, and the clusters at the regions' ends carry the
+rest. The floorplan check measures this coverage on the placed DEF. The
+compact's queue regions keep its own fill of 80% or less with the pool in.
+TopMetal1 serves over the macros alone, as in ``gsp_125``, so that a later
+metal-only change can be routed below it.
+
+Floorplan figures
+^^^^^^^^^^^^^^^^^
+
+The floorplan check reads the compact's figures from this table and holds the
+placed DEF to them, together with the rules of the Floorplan check section.
+Lengths are in um.
+
+.. table:: Compact floorplan
+
+   ========================  ========================
+   figure                    value
+   ========================  ========================
+   die                       1742.40 x 1103.76
+   core                      1722.24 x 1081.08
+   slices                    4 x 430.56
+   channel                   110.44
+   utilization window (%)    63 to 67
+   model table keep-out y    302.94
+   south pitch               3.84
+   west pitch                2.52
+   north pitch               4.32
+   queue region width        52.80
+   queue region rows         38
+   queue flops a row         3
+   queue fill (%)            80
+   ========================  ========================
+
+The south groups must lie inside their slices and the west row below the
+keep-out, which the pins rule checks from the positions above.
+
 Finishing
 ---------
 
