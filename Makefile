@@ -49,12 +49,14 @@ include flow/gsp_125.mk
 include flow/meco.mk
 include flow/last_frame.mk
 include flow/gsp_125_meco.mk
+include flow/gsp_compact.mk
+include flow/compact_checks.mk
 
 # hand-off views of every release
-# At the top, make handoff also writes the views of releases 1.2 to 1.4, whose sub-makes write
+# At the top, make handoff also writes the views of releases 1.2 to 1.5, whose sub-makes write
 # their own under their own HANDOFF_DIR.
 ifeq ($(HANDOFF_DIR),build/gsp/handoff)
-handoff: eco-handoff g125-handoff meco-handoff
+handoff: eco-handoff g125-handoff meco-handoff compact-handoff
 endif
 
 # equivalence
@@ -94,9 +96,9 @@ early: $(EARLY_INPUT) $(FUNC_SDC) $(SHIFT_SDC)
 signoff-ci:
 	signoff run signoff/gsp.toml --only $(CI_CHECKS) --out build/signoff/ci
 
-# The whole run and the project's own checks run on the layouts of releases 1.1 to 1.4, and any
+# The whole run and the project's own checks run on the layouts of releases 1.1 to 1.5, and any
 # one failing fails the target.
-signoff: all final chip-sources eco-all g125-all meco-all
+signoff: all final chip-sources eco-all g125-all meco-all compact-all
 	status=0; \
 	signoff run signoff/gsp.toml --out build/signoff/gsp || status=1; \
 	$(MAKE) -k own OWN_STAGE=final || status=1; \
@@ -107,16 +109,18 @@ signoff: all final chip-sources eco-all g125-all meco-all
 	signoff run signoff/gsp_125_meco.toml --out build/signoff/gsp_125_meco || status=1; \
 	$(MAKE) -k meco-own meco-rtl-test meco-test meco-route-trial meco-route-test meco-bench meco-phases \
 	    meco-proof meco-proof-test meco-bench-test || status=1; \
+	signoff run signoff/gsp_compact.toml --out build/signoff/gsp_compact || status=1; \
+	$(MAKE) -k compact-own compact-floorplan-test compact-rtl || status=1; \
 	exit $$status
 
 # landing
 .PHONY: all ci ci-flow clean
-all: synth $(FLOW_TARGETS) equiv chip-sources eco-all g125-all meco-all
+all: synth $(FLOW_TARGETS) equiv chip-sources eco-all g125-all meco-all compact-all
 
 ci-flow: $(FLOW_CI_TARGETS) equiv
 
 ci: signoff-ci own-collision own-queue-checks own-reset ci-flow early eco-signoff-ci eco-proof eco-proof-test \
-    eco-bench-test g125-ci meco-ci meco-bench-test
+    eco-bench-test g125-ci meco-ci meco-bench-test compact-ci
 
 clean:
 	rm -rf $(BUILD) build/signoff

@@ -1492,11 +1492,14 @@ At 3.84 um a byte's 16 pins span 57.80 um. A region 4 um in from them, as in
 16.80 um a row and could not be legalized at the fill of the area rule (review
 case C2). In the compact each region stands 2.5 um in from the outer pins and
 is 52.80 um wide, three flops a row, and its rows are counted in whole cells:
-as many rows as its cells need at 80% of three a row. The eleven entry clock
-gates are spread two to a byte, entry k's gate with byte k / 2, so bytes 0 to 4
-hold 90 cells and byte 5 holds 89. Every region then takes 38 rows, 114 places,
-from the core's south edge to y = 154.98 um, and fills about 74.5% of its area.
-Neighbouring regions of a lane stand 8.64 um apart.
+the regions of a lane take as many rows as its fullest byte needs at 85% of
+three a row. The eleven entry clock gates are spread two to a byte, entry k's
+gate with byte k / 2, so bytes 0 to 4 hold 90 cells and byte 5 holds 89. Every
+region then takes 36 rows, 108 places, from the core's south edge to
+y = 147.42 um, and fills about 78.6% of its area, as the regions of ``gsp`` do. The first
+placement of the compact sized the regions at 80% of the places, 38 rows, and
+its global route left one Metal2 edge over capacity on a region's top row
+(run 45, Spare pool below). Neighbouring regions of a lane stand 8.64 um apart.
 
 .. table::
 
@@ -1526,12 +1529,17 @@ rules: the register pool beside the register file and frame status logic, and
 as many clusters as it takes for every standard cell outside the queue
 regions to lie within 150 um of a cluster's centre. The feet of the 8.64 um
 gaps between the regions are the hardest sites to cover. A cluster of three
-rows standing right above a region has its centre at y = 160.65 um, 147.42 um
-above the centres of the first row, so it covers a gap's foot only within
-about 28 um of the gap in x, and the clusters at the regions' ends carry the
-rest. The floorplan check measures this coverage on the placed DEF. The
-compact's queue regions keep its own fill of 80% or less with the pool in.
-TopMetal1 serves over the macros alone, as in ``gsp_125``, so that a later
+rows stands at least one row above the regions, since their top rows are
+where the entries' nets turn upwards and need the Metal2 tracks over them.
+Its centre then lies at y = 156.87 um or higher, 143.64 um above the centres
+of the first row, so it covers a gap's foot only within about 43 um of the gap
+in x, and the clusters at the regions' ends carry the rest. The places for a
+cluster are tried every 10 sites (4.80 um) along x instead of every 41. With
+38-row regions the clusters had to stand on the regions' top rows, one of them
+added its clock net to the Metal2 edge that global routing left over capacity,
+and a 20 um grid of places left four gap feet with no free place. The floorplan
+check measures the coverage on the placed DEF. The compact's queue regions
+keep its own fill of 80% or less with the pool in. TopMetal1 serves over the macros alone, as in ``gsp_125``, so that a later
 metal-only change can be routed below it.
 
 Floorplan figures
@@ -1556,13 +1564,16 @@ Lengths are in um.
    west pitch                2.52
    north pitch               4.32
    queue region width        52.80
-   queue region rows         38
+   queue region rows         36
    queue flops a row         3
+   queue places filled (%)   85
    queue fill (%)            80
    ========================  ========================
 
-The south groups must lie inside their slices and the west row below the
-keep-out, which the pins rule checks from the positions above.
+The queue region rows are the most that a region may take, and the queue fill
+is the most of a region's area that its cells may cover. The south groups must
+lie inside their slices and the west row below the keep-out, which the pins
+rule checks from the positions above.
 
 Finishing
 ---------

@@ -25,11 +25,14 @@ define layout_picture
 endef
 
 # pin order
+# A configuration with a pin file of its own names it in PIN_FILE, as its settings do in pin_file.
+PIN_FILE ?= flow/gsp.pins
+
 flow/gsp.pins: flow/make_pins.tcl
 	tclsh $< >$@
 
 # floorplan
-$(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_NETLIST) $(SYNTH_SDC) $(FLOW_COMMON) flow/gsp.pins \
+$(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_NETLIST) $(SYNTH_SDC) $(FLOW_COMMON) $(PIN_FILE) \
         flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/power_grid.tcl FORCE
 	$(content_stamp)
 
@@ -249,9 +252,16 @@ BROKEN_CASES := flip:macros swap:pins $(SPARE_CASES)
 check-floorplan-test: $(PLACE_DIR)/gsp.def $(FLOORPLAN_DIR)/gsp.def
 	@mkdir -p $(CHECK_DIR)
 	for case in $(BROKEN_CASES); do \
-	    name=$${case%%:*}; rule=$${case##*:}; \
-	    tclsh scripts/break_def.tcl $< $(CHECK_DIR)/$$name.def $$name; \
-	    if $(call CHECK_FLOORPLAN,$(CHECK_DIR)/$$name.def) >$(CHECK_DIR)/$$name.log 2>&1; then \
+	    name=$${case%%:*}; rule=$${case##*:}; placed=$(CHECK_DIR)/$$name.def; floorplan=$(FLOORPLAN_DIR)/gsp.def; \
+	    case $$name in \
+	    floorplan_*) \
+	        placed=$<; floorplan=$(CHECK_DIR)/$$name.def; \
+	        tclsh scripts/break_def.tcl $(FLOORPLAN_DIR)/gsp.def $$floorplan $${name#floorplan_};; \
+	    *) \
+	        tclsh scripts/break_def.tcl $< $$placed $$name;; \
+	    esac; \
+	    if PLACED_DEF=$$placed FLOORPLAN_DEF=$$floorplan $(OPENROAD) $(OPENROAD_FLAGS) scripts/check_floorplan.tcl \
+	            >$(CHECK_DIR)/$$name.log 2>&1; then \
 	        echo "check-floorplan passed the broken DEF $$name"; exit 1; \
 	    fi; \
 	    grep -q "^FAIL $$rule:" $(CHECK_DIR)/$$name.log \
@@ -264,6 +274,17 @@ check-floorplan-test: $(PLACE_DIR)/gsp.def $(FLOORPLAN_DIR)/gsp.def
 	fi
 	grep -q "^FAIL queue:" $(CHECK_DIR)/queue.log || { echo "check-floorplan failed queue, but not on queue"; exit 1; }
 	grep "^FAIL" $(CHECK_DIR)/queue.log
+	for case in $(TABLE_CASES); do \
+	    name=table_$${case%%:*}; rule=$${case##*:}; \
+	    tclsh tests/cases/floorplan/break_table.tcl $${case%%:*} doc/plan.rst $(CHECK_DIR)/$$name.rst; \
+	    printf 'source %s\nset compact_table %s\n' $(FLOW_SETTINGS) $(CHECK_DIR)/$$name.rst >$(CHECK_DIR)/$$name.tcl; \
+	    if FLOW_SETTINGS=$(CHECK_DIR)/$$name.tcl $(call CHECK_FLOORPLAN,$<) >$(CHECK_DIR)/$$name.log 2>&1; then \
+	        echo "check-floorplan passed the broken table $$name"; exit 1; \
+	    fi; \
+	    grep -q "^FAIL $$rule:" $(CHECK_DIR)/$$name.log \
+	        || { echo "check-floorplan failed $$name, but not on $$rule"; exit 1; }; \
+	    grep "^FAIL" $(CHECK_DIR)/$$name.log; \
+	done
 
 # spare cells after placement
 # Every spare must keep its master, place and connections from the placed DEF to the final one,

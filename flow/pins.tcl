@@ -49,6 +49,36 @@ dict for {lane pair} [lane_macros $block] {
     set west [microns $block [[[dict get $pair wave] getBBox] xMin]]
     dict set centres north lane$lane [expr {($east + $west) / 2}]
 }
+# Where the south row is split by lane (groups queue0 to queue3), each lane's group is centred
+# under its slice and then moved away from the central group until one pitch parts them, and the
+# step stops on a group that would leave its slice.
+set south_pitch [dict get $pin_pitch south]
+if {[dict exists $groups "south dma"]} {
+    set dma_span [expr {([llength [dict get $groups "south dma"]] - 1) * $south_pitch}]
+    set dma_x0 [expr {[dict get $centres south dma] - $dma_span / 2}]
+    set dma_x1 [expr {[dict get $centres south dma] + $dma_span / 2}]
+}
+set core_x0 [microns $block [$core xMin]]
+set slice_width [expr {[microns $block [$core dx]] / $lanes}]
+foreach key [dict keys $groups "south queue*"] {
+    set lane [string range [lindex $key 1] 5 end]
+    set span [expr {([llength [dict get $groups $key]] - 1) * $south_pitch}]
+    set slice_x0 [expr {$core_x0 + $lane * $slice_width}]
+    set slice_x1 [expr {$slice_x0 + $slice_width}]
+    set centre [expr {($slice_x0 + $slice_x1) / 2}]
+    if {[info exists dma_x0]} {
+        if {$centre < $dma_x0 && $centre + $span / 2 > $dma_x0 - $south_pitch} {
+            set centre [expr {$dma_x0 - $south_pitch - $span / 2}]
+        } elseif {$centre > $dma_x1 && $centre - $span / 2 < $dma_x1 + $south_pitch} {
+            set centre [expr {$dma_x1 + $south_pitch + $span / 2}]
+        }
+    }
+    if {$centre - $span / 2 < $slice_x0 || $centre + $span / 2 > $slice_x1} {
+        error [format "south group %s needs x = %.2f to %.2f um, outside its slice from %.2f to %.2f um" \
+            [lindex $key 1] [expr {$centre - $span / 2}] [expr {$centre + $span / 2}] $slice_x0 $slice_x1]
+    }
+    dict set centres south [lindex $key 1] $centre
+}
 set west_count [llength [dict get $groups "west host"]]
 dict set centres west host [expr {[microns $block [$core yMin]] + $west_pin_start
     + ($west_count - 1) * [dict get $pin_pitch west] / 2}]

@@ -86,6 +86,10 @@ set queue_pattern {^g_lane\\?\[([0-9]+)\\?\]\.u_lane\.g_entry}
 set queue_gate_byte 3
 set queue_channel 8.0
 set queue_fill 0.8
+# A layout whose regions are too narrow for the area rule sizes them in whole cells a row, and
+# spreads the clock gates over the bytes so many to a byte (0 puts them all in queue_gate_byte).
+set queue_whole_cells 0
+set queue_gates_per_byte 0
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
 set place_density 0.45
@@ -97,6 +101,8 @@ set dont_use_cells {
 # spare cells
 # A grade that keeps spare cells for metal-only changes turns them on and gives the pool.
 set spare_cells 0
+set spare_place_pitch 20.0
+set spare_region_gap 0.0
 set topmetal_over_macros_only 0
 set topmetal_tile 20.0
 

@@ -70,12 +70,14 @@ if {[llength $regions] == 0} {
 }
 
 # A footprint fits where every one of its rows has sites under it and it keeps clear of the
-# blocked areas and, by spare_gap, of the pools already placed.
+# blocked areas, by spare_region_gap of the queue regions and by spare_gap of the pools already
+# placed.
 set taken {}
 set gap [dbu $block $spare_gap]
+set region_gap [dbu $block $spare_region_gap]
 
 proc fits {x0 y0 width height} {
-    global rows row_step blocked taken gap
+    global rows row_step blocked regions region_gap taken gap
     for {set y $y0} {$y < $y0 + $height} {incr y $row_step} {
         if {![dict exists $rows $y]} {
             return 0
@@ -95,6 +97,11 @@ proc fits {x0 y0 width height} {
     set box [list $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]]
     foreach other $blocked {
         if {[overlaps $box $other]} {
+            return 0
+        }
+    }
+    foreach other $regions {
+        if {[overlaps $box [grown $other $region_gap]]} {
             return 0
         }
     }
@@ -380,13 +387,14 @@ dict for {y stretches} $rows {
 }
 
 # places for a cluster
-# A grid point every 41 sites along x and every four rows tries the four rows from its own upward,
+# A grid point every spare_place_pitch along x (41 sites at 20 um) and every four rows tries the
+# four rows from its own upward,
 # so a cluster can sit right above a queue region.
 set cluster [make_pool 00 $spare_cluster]
 lassign [arrange $cluster $spare_cluster_rows] width layout
 set height [expr {$spare_cluster_rows * $row_step}]
 set candidates {}
-set pitch [expr {[dbu $block 20.0] / $site_step * $site_step}]
+set pitch [expr {[dbu $block $spare_place_pitch] / $site_step * $site_step}]
 for {set base [$core yMin]} {$base < [$core yMax]} {incr base [expr {4 * $row_step}]} {
     for {set x [site_floor [$core xMin]]} {$x + $width <= [$core xMax]} {incr x $pitch} {
         if {$x < [$core xMin]} continue
