@@ -1,6 +1,6 @@
 lassign $argv kind input output
 if {$output eq ""} {
-    puts stderr "usage: tclsh break_inputs.tcl chain|reset|gates|rows|weak|budget|period|activity|queue INPUT OUTPUT"
+    puts stderr "usage: tclsh break_inputs.tcl chain|reset|last_frame|gates|rows|weak|budget|period|activity|queue INPUT OUTPUT"
     exit 2
 }
 
@@ -37,6 +37,62 @@ switch -- $kind {
         }
         puts "broken: [lindex [split $cell] 0] reset tied high and D fed from Q"
         set text [string replace $text $first $last $cell]
+    }
+    last_frame {
+        # clock gate of the LAST_FRAME flops held closed, so that they never load and stay x.
+        # the flops are found by their output nets, and the gate through any clock buffers
+        set drivers [dict create]
+        set clocks {}
+        set flops 0
+        foreach {match master name pins} [regexp -all -inline -indices {(sg13g2_\w+)\s+(\S+)\s*\(([^;]*)\);} $text] {
+            set body [string range $text {*}$pins]
+            if {[regexp {\.(?:GCLK|X)\(([^)]*)\)} $body -> net]} {
+                dict set drivers [string trim $net] [list [string range $text {*}$master] [string range $text {*}$name] $pins]
+            }
+            if {[regexp {\.Q\(\\u_frame_status\.last_frame\[\d+\] \)} $body]} {
+                if {![regexp {\.CLK\(([^)]*)\)} $body -> clock]} {
+                    puts stderr "LAST_FRAME flop [string range $text {*}$name] has no CLK pin"
+                    exit 1
+                }
+                lappend clocks [string trim $clock]
+                incr flops
+            }
+        }
+        if {$flops == 0} {
+            puts stderr "no LAST_FRAME flop found"
+            exit 1
+        }
+        set gates [dict create]
+        foreach net [lsort -unique $clocks] {
+            while {1} {
+                if {![dict exists $drivers $net]} {
+                    puts stderr "no clock gate or buffer drives $net, the clock of LAST_FRAME flops"
+                    exit 1
+                }
+                lassign [dict get $drivers $net] master name pins
+                if {[string match *lgcp* $master]} {
+                    dict set gates [lindex $pins 0] [list $name $pins]
+                    break
+                }
+                if {![regexp {^sg13g2_(clk)?buf_} $master] || ![regexp {\.A\(([^)]*)\)} [string range $text {*}$pins] -> net]} {
+                    puts stderr "the clock of LAST_FRAME flops comes from $master $name, which is no buffer"
+                    exit 1
+                }
+                set net [string trim $net]
+            }
+        }
+        set names {}
+        foreach first [lsort -integer -decreasing [dict keys $gates]] {
+            lassign [dict get $gates $first] name pins
+            set body [string range $text {*}$pins]
+            if {[regsub {\.GATE\([^)]*\)} $body {.GATE(1'b0)} body] != 1} {
+                puts stderr "clock gate $name has no GATE pin"
+                exit 1
+            }
+            set text [string replace $text {*}$pins $body]
+            lappend names $name
+        }
+        puts "broken: GATE of [join $names {, }] tied low, so $flops LAST_FRAME flops never load"
     }
     gates {
         # every clock gate replaced by a buffer from its clock input
