@@ -39,6 +39,32 @@ switch $fault {
         set count [regsub {\nCOMPONENTS [0-9]+ ;} $text "\nCOMPONENTS [expr {$components - 1}] ;" text]
         set count [expr {$count == 1 && $pins == 2}]
     }
+    stray {
+        # lane 0's last south pin moved one pitch west of lane 1's first, into slice 1 of the
+        # compact, where the order along the edge still holds
+        set pin {(- %s \+ NET [^;]*\+ (?:PLACED|FIXED) \( )(\d+) (\d+)( \))}
+        set count 0
+        if {[regexp [format $pin {rec_out_tdata\[47\]}] $text -> - last y]
+                && [regexp [format $pin {rec_out_tdata\[46\]}] $text -> - before]
+                && [regexp [format $pin {rec_in_tdata\[48\]}] $text -> - next]} {
+            set x [expr {$next - ($last - $before)}]
+            set count [regsub [format $pin {rec_out_tdata\[47\]}] $text "\\1$x \\3\\4" text]
+        }
+    }
+    sparse {
+        # every record queue cell taken out of a floorplan DEF, and its pins off their nets, so
+        # that the cells fill less of the core
+        set first [string first "\nCOMPONENTS " $text]
+        set last [string first "\nEND COMPONENTS" $text]
+        set components [string range $text $first $last]
+        set queue {g_lane\\\[[0-9]+\\\]\.u_lane\.g_entry\S*}
+        set removed [regsub -all "\n\\s*- $queue \[^;\]*;" $components {} components]
+        regexp {^\nCOMPONENTS ([0-9]+) ;} $components -> total
+        set count [regsub {^\nCOMPONENTS [0-9]+ ;} $components "\nCOMPONENTS [expr {$total - $removed}] ;" components]
+        set text [string replace $text $first $last $components]
+        set pins [regsub -all "\\( $queue \\S+ \\)" $text {} text]
+        set count [expr {$count == 1 && $removed > 0 && $pins > 0}]
+    }
     default {
         error "unknown fault $fault"
     }

@@ -84,11 +84,153 @@ result settings [expr {[llength [lsearch -all -inline -not -regexp $pin_layers {
 result settings [expr {$core_chains == 7 && $reg_chain == 7 && $tree_fanout <= 8}] \
     "$core_chains core chains, register chain $reg_chain, fanout $tree_fanout"
 
+# compact floorplan table
+# Where compact_table is set, the figures of the table "Compact floorplan" in that file replace
+# the outline, channel and utilization rules above and hold the pins and queue regions too.
+set compact [expr {[info exists compact_table] && $compact_table ne ""}]
+set figures [dict create]
+
+proc near {value expected tolerance} {
+    return [expr {abs($value - $expected) <= $tolerance + 1e-9}]
+}
+
+proc figure {name {index 0}} {
+    global figures
+    return [lindex [dict get $figures $name] $index]
+}
+
+# fails the rule when one of the named figures was not read
+proc known {rule args} {
+    global figures
+    set missing [lmap name $args {expr {[dict exists $figures $name] ? [continue] : $name}}]
+    if {[llength $missing] > 0} {
+        result $rule 0 "no figure [join [lmap name $missing {string cat '$name'}] {, }] read from the compact table"
+        return 0
+    }
+    return 1
+}
+
+if {$compact} {
+    set number {[0-9]+(?:\.[0-9]+)?}
+    set patterns [dict create \
+        length "^($number)\$" \
+        count {^([0-9]+)$} \
+        size "^($number) x ($number)\$" \
+        slices "^(\[0-9\]+) x ($number)\$" \
+        window "^($number) to ($number)\$"]
+    set kinds {
+        die size
+        core size
+        slices slices
+        channel length
+        {utilization window (%)} window
+        {model table keep-out y} length
+        {south pitch} length
+        {west pitch} length
+        {north pitch} length
+        {queue region width} length
+        {queue region rows} count
+        {queue flops a row} count
+        {queue places filled (%)} length
+        {queue fill (%)} length
+    }
+    set lines {}
+    if {[catch {open $compact_table} file]} {
+        set problem "cannot open $compact_table"
+    } else {
+        set lines [split [read $file] \n]
+        close $file
+        set problem "no table Compact floorplan in $compact_table"
+    }
+    set title [lsearch -regexp $lines {^\.\. table:: Compact floorplan\s*$}]
+    set header [expr {$title < 0 ? -1 : [lsearch -start $title -regexp $lines {^\s*figure\s+value\s*$}]}]
+    set unread {}
+    if {$header > $title && $header <= $title + 3 && [regexp {^\s*=[= ]*$} [lindex $lines $header+1]]} {
+        set problem ""
+        foreach line [lrange $lines $header+2 end] {
+            if {[regexp {^\s*=[= ]*$} $line]} break
+            if {![regexp {^\s*(\S+(?: \S+)*)\s\s+(\S+(?: \S+)*)\s*$} $line -> name value]
+                    || ![dict exists $kinds $name] || [dict exists $figures $name]} {
+                lappend unread [string trim $line]
+                continue
+            }
+            set values [lrange [regexp -inline [dict get $patterns [dict get $kinds $name]] $value] 1 end]
+            if {[llength $values] == 0} {
+                lappend unread [string trim $line]
+                continue
+            }
+            dict set figures $name $values
+        }
+    }
+    set missing [lmap name [dict keys $kinds] {expr {[dict exists $figures $name] ? [continue] : $name}}]
+    if {$problem ne ""} {
+        result figures 0 $problem
+    } else {
+        set notes [concat [lrange $unread 0 1] [lmap name $missing {string cat "missing '$name'"}]]
+        result figures [expr {[llength $missing] == 0 && [llength $unread] == 0}] [string trimright [format \
+            "%d of %d figures read from the table Compact floorplan in %s, %d rows unread %s" \
+            [dict size $figures] [dict size $kinds] $compact_table [llength $unread] $notes]]
+    }
+
+    # settings against the table
+    if {[known settings {utilization window (%)}]} {
+        set percent [expr {100 * $utilization}]
+        result settings [expr {$percent >= [figure {utilization window (%)} 0] && $percent <= [figure {utilization window (%)} 1]}] \
+            [format "utilization %.0f%%, table window %s%% to %s%%" $percent {*}[dict get $figures {utilization window (%)}]]
+    }
+    if {[known settings core die]} {
+        lassign $core_size core_x core_y
+        lassign $die_margin margin_x margin_y
+        set die_x [expr {$core_x + 2 * $margin_x}]
+        set die_y [expr {$core_y + 2 * $margin_y}]
+        result settings [expr {[near $core_x [figure core 0] 0.005] && [near $core_y [figure core 1] 0.005]
+            && [near $die_x [figure die 0] 0.005] && [near $die_y [figure die 1] 0.005]}] \
+            [format "core_size %.2f x %.2f um and die_margin give a die of %.2f x %.2f um, table core %s x %s um and die %s x %s um" \
+            $core_x $core_y $die_x $die_y {*}[dict get $figures core] {*}[dict get $figures die]]
+    }
+    if {[known settings slices]} {
+        set slice_width [expr {[lindex $core_size 0] / $lanes}]
+        result settings [expr {$lanes == [figure slices 0] && [near $slice_width [figure slices 1] 0.005]}] \
+            [format "%d lanes of %.2f um, table %s x %s um" $lanes $slice_width {*}[dict get $figures slices]]
+    }
+    if {[known settings channel]} {
+        result settings [near $channel_width [figure channel] 0.005] \
+            [format "channel_width %.2f um, table %s um" $channel_width [figure channel]]
+    }
+    if {[known settings {south pitch} {west pitch} {north pitch}]} {
+        set agree 1
+        foreach edge {south west north} {
+            if {![dict exists $pin_pitch $edge] || ![near [dict get $pin_pitch $edge] [figure "$edge pitch"] 0.005]} {
+                set agree 0
+            }
+        }
+        result settings $agree "pin_pitch $pin_pitch, table south [figure {south pitch}] west [figure {west pitch}] north [figure {north pitch}]"
+    }
+    if {[known settings {queue places filled (%)}]} {
+        result settings [near [expr {100 * $queue_fill}] [figure {queue places filled (%)}] 0.005] \
+            [format "queue_fill %.0f%% of the places, table %s%%" [expr {100 * $queue_fill}] [figure {queue places filled (%)}]]
+    }
+    if {$spare_cells && [known settings {queue fill (%)}]} {
+        result settings [near [expr {100 * $spare_queue_fill}] [figure {queue fill (%)}] 0.005] \
+            [format "spare_queue_fill %.0f%% of the area, table %s%%" [expr {100 * $spare_queue_fill}] [figure {queue fill (%)}]]
+    }
+}
+
 # outline
 set width [um [$core dx]]
 set height [um [$core dy]]
 result outline [expr {abs($width / $height - $aspect_ratio) < 0.05}] \
     [format "core %.2f x %.2f um, aspect %.3f" $width $height [expr {$width / $height}]]
+if {$compact && [known outline die core slices]} {
+    set die_width [um [$die dx]]
+    set die_height [um [$die dy]]
+    result outline [expr {[near $die_width [figure die 0] 0.005] && [near $die_height [figure die 1] 0.005]}] \
+        [format "die %.2f x %.2f um, table %s x %s um" $die_width $die_height {*}[dict get $figures die]]
+    result outline [expr {[near $width [figure core 0] 0.005] && [near $height [figure core 1] 0.005]}] \
+        [format "core %.2f x %.2f um, table %s x %s um" $width $height {*}[dict get $figures core]]
+    result outline [expr {$lanes == [figure slices 0] && [near [expr {$width / $lanes}] [figure slices 1] 0.005]}] \
+        [format "%d slices of %.2f um, table %s x %s um" $lanes [expr {$width / $lanes}] {*}[dict get $figures slices]]
+}
 
 # utilization at the floorplan
 set file [open $::env(FLOORPLAN_DEF)]
@@ -107,9 +249,15 @@ foreach {- name master} [regexp -all -inline -line {^\s*- (\S+) (\S+)} $componen
     incr count
 }
 set used [expr {100 * $area / ($width * $height)}]
-set target [expr {100 * $utilization}]
-result utilization [expr {$count > 0 && $used >= $target - 3 && $used <= $target + 1}] \
-    [format "%.1f%% of the core at the floorplan, target %.0f%%" $used $target]
+if {!$compact} {
+    set target [expr {100 * $utilization}]
+    result utilization [expr {$count > 0 && $used >= $target - 3 && $used <= $target + 1}] \
+        [format "%.1f%% of the core at the floorplan, target %.0f%%" $used $target]
+} elseif {[known utilization {utilization window (%)}]} {
+    lassign [dict get $figures {utilization window (%)}] low high
+    result utilization [expr {$count > 0 && $used >= $low && $used <= $high}] \
+        [format "%.1f%% of the core at the floorplan, table window %s%% to %s%%" $used $low $high]
+}
 
 # macros
 set slice [expr {[$core dx] / $lanes}]
@@ -176,8 +324,13 @@ dict for {lane pair} $macros {
             [expr {[$b xMax] + round($halo_x * $units)}] [expr {[$b yMax] + round($halo_y * $units)}]]
     }
     set channel [um [expr {[[$wave getBBox] xMin] - [[$model getBBox] xMax]}]]
-    result macros [expr {abs($channel - $channel_width) <= 0.1 * $channel_width}] \
-        [format "lane %d channel %.2f um" $lane $channel]
+    if {!$compact} {
+        result macros [expr {abs($channel - $channel_width) <= 0.1 * $channel_width}] \
+            [format "lane %d channel %.2f um" $lane $channel]
+    } elseif {[known macros channel]} {
+        result macros [near $channel [figure channel] 0.01] \
+            [format "lane %d channel %.2f um, table %s um" $lane $channel [figure channel]]
+    }
     dict set macros $lane channel [list [[$model getBBox] xMax] [[$wave getBBox] xMin]]
 }
 
@@ -199,6 +352,21 @@ foreach blockage [$block getBlockages] {
     incr blocked
 }
 result keepouts [expr {$blocked >= $lanes + 1}] "$blocked placement blockages behind the macros"
+set keepout_y ""
+if {$compact && [known keepouts {model table keep-out y}]} {
+    set keepout_y [expr {round([figure {model table keep-out y}] * $units)}]
+    set ys [dict create]
+    dict for {lane pair} $macros {
+        set model [dict get $pair model]
+        if {$model ne "NULL"} {
+            dict set ys $lane [um [expr {[[$model getBBox] yMin] - round($halo_y * $units)}]]
+        }
+    }
+    set off [dict filter $ys script {lane y} {expr {![near $y [figure {model table keep-out y}] 0.005]}}]
+    result keepouts [expr {[dict size $ys] == $lanes && [dict size $off] == 0}] [string trimright [format \
+        "model table keep-out at y = %s um in %d lanes, table %s um %s" [join [lsort -unique [lmap y [dict values $ys] {format %.2f $y}]] ", "] \
+        [dict size $ys] [figure {model table keep-out y}] [dict map {lane y} $off {format "lane %d at %.2f um" $lane $y}]]]
+}
 
 # record queues
 set queues [dict create]
@@ -216,6 +384,13 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     set slice_x0 [expr {[$core xMin] + $lane * $slice}]
     set slice_x1 [expr {$slice_x0 + $slice}]
     set band_top [expr {[[$model getBBox] yMin] - round($halo_y * $units)}]
+    if {$compact} {
+        if {$keepout_y eq ""} {
+            result queue 0 "lane $lane has no keep-out figure to hold its record queue below"
+            continue
+        }
+        set band_top $keepout_y
+    }
     set members [dict get $queues $lane]
     set outside {}
     set sum_x 0.0
@@ -232,6 +407,111 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
         [um $slice_x0] [um $slice_x1] [um $band_top] [lrange $outside 0 2]]]
 }
 
+# queue regions
+# Each region is held to the table's width, flops a row and most rows. Its flops a row are the
+# whole number of its widest member that fit across it, and its places are those a row times its
+# rows. The area fill counts every cell over the region, as the spare pool's fill rule does.
+if {$compact && [known queue {queue region width} {queue region rows} {queue flops a row} \
+        {queue places filled (%)} {queue fill (%)}]} {
+    set lane_regions [dict create]
+    set top [$core yMin]
+    foreach region [$block getRegions] {
+        if {[regexp {^queue_([0-9]+)_[0-9]+$} [$region getName] -> lane]} {
+            dict lappend lane_regions $lane $region
+            foreach boundary [$region getBoundaries] {
+                set top [expr {max($top, [$boundary yMax])}]
+            }
+        }
+    }
+    set low_cells [lmap inst $cells {expr {[[$inst getBBox] yMin] < $top ? [box [$inst getBBox]] : [continue]}}]
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        set slice_x0 [expr {[$core xMin] + $lane * $slice}]
+        set slice_x1 [expr {$slice_x0 + $slice}]
+        set regions [expr {[dict exists $lane_regions $lane] ? [dict get $lane_regions $lane] : {}}]
+        set problems {}
+        if {[llength $regions] != 6} {
+            lappend problems "[llength $regions] regions"
+        }
+        set widths {}
+        set heights {}
+        set places {}
+        set fills {}
+        set shares {}
+        set xs {}
+        foreach region $regions {
+            set name [$region getName]
+            set boundaries [$region getBoundaries]
+            if {[llength $boundaries] != 1} {
+                lappend problems "$name has [llength $boundaries] boxes"
+                continue
+            }
+            lassign [box [lindex $boundaries 0]] x0 y0 x1 y1
+            lappend xs $x0 $x1
+            set region_width [um [expr {$x1 - $x0}]]
+            set rows [expr {[um [expr {$y1 - $y0}]] / $row_height}]
+            lappend widths [format %.2f $region_width]
+            lappend heights [format %.0f $rows]
+            set widest 0
+            set members 0
+            foreach group [$region getGroups] {
+                foreach inst [$group getInsts] {
+                    set widest [expr {max($widest, [[$inst getMaster] getWidth])}]
+                    incr members
+                }
+            }
+            set per_row [expr {$widest > 0 ? ($x1 - $x0) / $widest : 0}]
+            lappend places $per_row
+            set taken [expr {$per_row > 0 ? 100.0 * $members / ($per_row * round($rows)) : Inf}]
+            lappend shares $taken
+            set area 0.0
+            foreach b $low_cells {
+                lassign $b cx0 cy0 cx1 cy1
+                set dx [expr {min($cx1, $x1) - max($cx0, $x0)}]
+                set dy [expr {min($cy1, $y1) - max($cy0, $y0)}]
+                if {$dx > 0 && $dy > 0} {
+                    set area [expr {$area + double($dx) * $dy}]
+                }
+            }
+            set fill [expr {100 * $area / (double($x1 - $x0) * ($y1 - $y0))}]
+            lappend fills $fill
+            if {![near $region_width [figure {queue region width}] 0.005]} {
+                lappend problems [format "%s %.2f um wide" $name $region_width]
+            }
+            if {![near $rows [expr {round($rows)}] 1e-6] || $rows > [figure {queue region rows}] + 1e-6
+                    || $y0 != [$core yMin]} {
+                lappend problems [format "%s %.2f rows from y = %.2f um" $name $rows [um $y0]]
+            }
+            if {$per_row != [figure {queue flops a row}]} {
+                lappend problems "$name $per_row flops a row"
+            }
+            if {$taken > [figure {queue places filled (%)}] + 1e-9} {
+                lappend problems [format "%s %d cells on %.1f%% of its places" $name $members $taken]
+            }
+            if {$fill > [figure {queue fill (%)}] + 1e-9} {
+                lappend problems [format "%s filled %.1f%%" $name $fill]
+            }
+            if {$keepout_y eq ""} {
+                lappend problems "$name without a keep-out figure"
+            } elseif {$x0 < $slice_x0 || $x1 > $slice_x1 || $y1 > $keepout_y} {
+                lappend problems [format "%s at %.2f %.2f %.2f %.2f um outside the south band of slice %d" \
+                    $name [um $x0] [um $y0] [um $x1] [um $y1] $lane]
+            }
+        }
+        if {[llength $fills] == 0} {
+            result queue 0 [string trimright "lane $lane has no queue region [lrange $problems 0 1]"]
+            continue
+        }
+        result queue [expr {[llength $problems] == 0}] [string trimright [format \
+            "lane %d, %d regions of %s um, %s rows and %s flops a row from x %.2f to %.2f um, %.1f%% to %.1f%% of the places and %.1f%% to %.1f%% of the area filled, table %s um, at most %s rows, %s a row, %s%% and %s%% %s" \
+            $lane [llength $regions] [join [lsort -unique $widths] /] [join [lsort -unique $heights] /] \
+            [join [lsort -unique $places] /] [um [tcl::mathfunc::min {*}$xs]] [um [tcl::mathfunc::max {*}$xs]] \
+            [tcl::mathfunc::min {*}$shares] [tcl::mathfunc::max {*}$shares] \
+            [tcl::mathfunc::min {*}$fills] [tcl::mathfunc::max {*}$fills] [figure {queue region width}] \
+            [figure {queue region rows}] [figure {queue flops a row}] [figure {queue places filled (%)}] \
+            [figure {queue fill (%)}] [lrange $problems 0 2]]]
+    }
+}
+
 # pins
 set listed [dict create]
 set order {}
@@ -245,6 +525,12 @@ while {[gets $file line] >= 0} {
 close $file
 set last [dict create]
 set misplaced {}
+if {$compact && [known pins {south pitch} {west pitch} {north pitch} {model table keep-out y}]} {
+    set pitches [dict create south [figure {south pitch}] west [figure {west pitch}] north [figure {north pitch}]]
+} else {
+    set pitches {}
+}
+set previous [dict create]
 foreach port $order {
     lassign [dict get $listed $port] edge layer group
     set bterm [$block findBTerm $port]
@@ -282,6 +568,25 @@ foreach port $order {
     }
     if {$group eq "centre" && abs($x - ([$die xMin] + [$die xMax]) / 2) > 10 * $units} {
         lappend misplaced "$port not at the centre of the north edge"
+    }
+
+    # compact: pitch within a group, south groups in their slices, west row below the keep-out
+    if {[dict size $pitches] == 0} continue
+    if {[dict exists $previous "$edge $group"] && [dict exists $pitches $edge]} {
+        set step [um [expr {$along - [dict get $previous "$edge $group"]}]]
+        if {![near $step [dict get $pitches $edge] 0.005]} {
+            lappend misplaced [format "%s %.2f um from its neighbour, pitch %s um" $port $step [dict get $pitches $edge]]
+        }
+    }
+    dict set previous "$edge $group" $along
+    if {$edge eq "south" && [regexp {^queue([0-9]+)$} $group -> lane]} {
+        set slice_x0 [expr {[$core xMin] + $lane * $slice}]
+        if {$x0 < $slice_x0 || $x1 > $slice_x0 + $slice} {
+            lappend misplaced [format "%s at x = %.2f um outside slice %d" $port [um $x] $lane]
+        }
+    }
+    if {$edge eq "west" && $y1 > $keepout_y} {
+        lappend misplaced [format "%s at y = %.2f um above the model table keep-out" $port [um $y]]
     }
 }
 foreach bterm [$block getBTerms] {
@@ -812,7 +1117,8 @@ if {$spare_cells} {
     }
     result queue [expr {[llength $fills] > 0 && [llength $full] == 0}] [string trimright [format \
         "%d queue regions filled %.1f%% to %.1f%%, %d above %.0f%% %s" [llength $fills] \
-        [expr {100 * [tcl::mathfunc::min {*}$fills]}] [expr {100 * [tcl::mathfunc::max {*}$fills]}] \
+        [expr {[llength $fills] ? 100 * [tcl::mathfunc::min {*}$fills] : 0}] \
+        [expr {[llength $fills] ? 100 * [tcl::mathfunc::max {*}$fills] : 0}] \
         [llength $full] [expr {100 * $spare_queue_fill}] [lrange $full 0 1]]]
 }
 
