@@ -1,0 +1,83 @@
+# Release 1.5: gsp_compact, the function of release 1.4 (LAST_FRAME and ID 0x47535003) at 115 MHz in
+# a smaller outline, implemented afresh from synthesis at 8.695 ns. The design file is the patched
+# copy's own, which make copies with its twelve bench runs.
+include = ["signoff/gsp_compact.limits.toml", "signoff/gsp_compact_grid_sources.toml"]
+design = "build/gsp_compact/design.json"
+
+[files]
+synth = "build/gsp_compact/synth/gsp.v"
+def = "build/gsp_compact/final/gsp.def"
+gds = "build/gsp_compact/final/gsp.gds"
+
+[platform]
+lef = [
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gsp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gsp_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds"
+
+# clock and reset crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_port.request", "u_regs.acknowledge", "u_regs.core_ready"]
+reason = "register port handshake levels, each through a two-flop gsp_sync. The request enters core_clk, and the acknowledge and the core reset state enter reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_port.hold_we", "u_host_port.hold_addr", "u_host_port.hold_wdata"]
+reason = "held from the accepted request until the register side returns to idle, and copied by the core when the synchronized request starts the access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+reason = "stable while acknowledge is 1, and copied by the register side when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through gsp_reset_sync in the reset's own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds both resets inactive while it shifts"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement, the 36 frame status flops, the 30 LAST_FRAME flops and the spare flops among them from the start: seven chains on core_clk within one flop of each other and one on reg_clk of 89. The RTL ties scan_out low and reads no scan_in"
+
+# power and drop over the workload's steady streaming, not its table loads
+[power]
+workload = "test=workload"
+from_ns = "activity_start_ns"
+to_ns = "activity_end_ns"
+
+# The compact is a new hard macro whose pin positions follow its shorter edges, but its ports and
+# their order along each edge are those of release 1.2, so the DMA and the source-driver serializer
+# keep their buses.
+[frozen]
+start = "build/gsp_eco/final/gsp.def"
+keep = ["ports", "pin_order"]
+reason = "the compact keeps release 1.2's ports and the order of its pins along each edge; its outline, pin positions and everything inside are implemented afresh"
