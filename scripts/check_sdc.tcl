@@ -75,7 +75,9 @@ if {$undelayed ni {{core_rst_n reg_rst_n} {}}} {
 # port slacks against the sign-off SDC
 # The copy must never be looser than sign-off at the ports. It can be tighter on output hold,
 # where sign-off credits the clock path that the launching register shares with the reference
-# register, and a number cannot.
+# register, and a number cannot. The reference slacks come from the router's session on the
+# database and these from a plain timer on the netlist, which differ by up to 1.0 ps on the same
+# set_max_delay of the reset ports (gsp_compact, shift mode, fast corner), so 2 ps is allowed.
 set reference [dict create]
 set file [open $::env(PORTS)]
 foreach line [split [string trim [read $file]] \n] {
@@ -94,7 +96,7 @@ dict for {key slack} [port_slacks] {
     }
     set difference [expr {$slack - [dict get $reference $key]}]
     puts [format "%-13s %8.4f ns, sign-off SDC %8.4f ns" $key $slack [dict get $reference $key]]
-    if {$difference > 0.001} {
+    if {$difference > 0.002} {
         fail [format "sdc: %s gives %s slack %.4f ns, above the sign-off SDC's %.4f ns" $name $key \
             $slack [dict get $reference $key]]
     }

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source scripts/views.tcl
 
-set start_utilization 0.54
+set start_utilization $utilization
 set def $::env(DEF)
 need_file utilization $def
 read_views $def
@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
     incr count
 }
 
-set text [format "utilization: %.1f%% of the %.0f um2 core in %s (%d cells, taps and macros, %.0f um2), against the starting utilization of %.0f%%" \
+set text [format "utilization: %.1f%% of the %.0f um2 core in %s (%d cells, taps and macros, %.0f um2), against the planned starting utilization of %.0f%%" \
     [expr {100 * $used / $core_area}] $core_area $def $count $used [expr {100 * $start_utilization}]]
 set output [open $::env(OUTPUT) w]
 puts $output $text
