@@ -18,7 +18,10 @@ release 1.2 at 8.0 ns, and added T1 to T5. The plan of release 1.4, the
 spare pool and the metal-only ECO, was reviewed before design work (M1 to M5),
 and the specification written from it was reviewed against the requirements by
 a reviewer who had no part in it, which added M6 to M10. The first whole
-sign-off of the base with spares added M11.
+sign-off of the base with spares added M11. The compact outline of release 1.5
+was reviewed before design work (C1 to C4), and its specification, with the
+settings and the first layouts that realize it, was reviewed against the
+requirements by a reviewer who had no part in it, which added C5 to C9.
 Each row gives the failing
 case, its severity, the fix now in the specification, and the testbench run or
 layout run that covers it. The testbench runs are named by their ``+test``
@@ -276,4 +279,49 @@ value.
          sign-off's constraint check finds the 59 scan             leave free. The gates stay closed in functional     passing in run 42, and the power
          inputs that they drive unconstrained                      use and are timed in both modes. A GATE tied high   runs of run 42
                                                                    raised partial load by 1.9 points
+   C1    At 3.84 um, the next pitch on the tracks, a     serious   Each lane's 96 pins stand as one group under its    the floorplan check's pins and
+         centred south row carries lane 0's byte 5                 own slice, lanes 1 and 2 moved outward until one    queue rules and its bad input with
+         region 6.18 um into slice 1, and lane 3's byte            pitch parts them from the central group. The order  a lane 0 pin in slice 1, and sign-
+         0 into slice 2                                            along the edge is unchanged                         off ``frozen`` (ports, pin order)
+                                                                                                                       against ``gsp_eco`` (run 48)
+   C2    At 3.84 um a region 4 um in from its pins is    serious   In ``gsp_compact`` alone each region stands 2.5 um  the floorplan check's queue and
+         49.80 um wide and holds two flops a row, so it            in from its pins, 52.80 um and three flops wide,    coverage rules on the placed DEF,
+         could not be legalized at the area rule's fill            and is sized in whole cells a row. The entry gates  and the first global routes of
+                                                                   are spread two to a byte. Clusters stand a row off  runs 45 and 46
+                                                                   the regions' tops
+   C3    The compact cannot start at 54% utilization:    serious   The compact's starting utilization is its own       the floorplan check on every
+         its cells would need about 2.28 mm2 of core,              requirement, 63% to 67% in the specification's      configuration, and its bad input
+         more than release 1.2 has, so the 51% to 55%              table. The window of ``gsp``, ``gsp_eco`` and       with a compact floorplan outside
+         window fails                                              ``gsp_125`` stays 51% to 55%                        its window
+   C4    Rounding a core of the planned area up to       moderate  The outline is derived downward from the goal: 897  the sign-off's goal on
+         whole sites and rows gives a die of 1748.16 x             sites a slice and 286 rows, a die of 1742.40 x      die_area_um2 (run 48), and the
+         1103.76 um, 1,929,549 um2, over the goal                  1103.76 um, 1,923,191 um2                           floorplan check's outline rule
+                                                                                                                       against the table
+   C5    With 38-row regions a cluster right above a     serious   Regions of 36 rows at 85% of the places, clusters   runs 45 and 47, and the floorplan
+         region reaches a gap's foot only within 27.7              a row off the regions, and places for a cluster     check's coverage rule on the
+         um in x, two neighbours 55.6 um apart leave a             every 4.80 um along x                               placed DEF (the furthest cell
+         hole, and no cluster fits at the foot, so no                                                                  149.4 um from a cluster)
+         cover exists: the spare step stopped with four
+         bins of sites uncovered
+   C6    The integration notes give only release 1.2's   moderate  A section of the integration notes gives the        ``make compact-handoff``, whose
+         slot: a chip laid out from them would reserve             compact's outline, pin places, pitches, straps and  pin file must keep release 1.2's
+         a 1896.00 x 1194.48 um slot and wire the DMA              feed points from its final DEF, its timing views    order and fails on a copy with two
+         bus at 4.32 um, where the compact's south pins            and its power                                       pins exchanged, and the sign-off's
+         stand at 3.84 um in five groups                                                                               ``frozen`` check (run 48)
+   C7    Partial load of the compact is 46.4% of full    moderate  The specification's section and the README give     ``make compact-own``, failing on
+         load (13.42 of 28.90 mW) against 40%, and                 the three loads, and the pending row of the         partial load alone (run 47)
+         neither the specification's section nor the               partial-load miss takes the compact's figure
+         pending list gave its figure
+   C8    The section called its outline the largest      minor     The section states the rule used, the outline       the floorplan check's outline rule
+         near 1.6 to 1 under the goal, but 904 sites               nearest 1.6 to 1 under the goal, and the corrected  against the table, and the sign-
+         and 284 rows give 1,924,752 um2 at 1.617, and             figure                                              off's goal on die_area_um2 (run
+         one more row gives 1,929,778 um2, not                                                                         48)
+         1,929,779
+   C9    Statements that the layout or the text's own    minor     The text is corrected, the utilization report       the placed pool of run 47 and
+         sums contradict: clusters could not stand                 takes the planned figure from the settings, and     ``make compact-own``
+         beside the regions' ends, the register pool               the section explains the floorplan log's line
+         has 156 cells and 3,461.88 um2 and not 157 and
+         3,469.13, the utilization report named 54% for
+         the compact, and the floorplan log asks for a
+         core over the goal
    ====  ==============================================  ========  ==================================================  ==================================

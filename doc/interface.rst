@@ -110,7 +110,8 @@ write. An unmapped address is acknowledged, ignores a write and reads 0.
    address        name          access  contents
    =============  ============  ======  =========================================
    0x0000         ID            R       0x47535003 in ``gsp_125_meco`` from
-                                        release 1.4, 0x47535002 in ``gsp_eco``
+                                        release 1.4 and in ``gsp_compact`` from
+                                        release 1.5, 0x47535002 in ``gsp_eco``
                                         and ``gsp_125`` (from release 1.2),
                                         0x47535001 in ``gsp`` and before
                                         release 1.2
@@ -127,7 +128,7 @@ write. An unmapped address is acknowledged, ignores a write and reads 0.
                                         frame number (from release 1.2)
    0x0009         LAST_FRAME    R       FRAME_STATUS as it stood before the
                                         last frame start (from release 1.4, in
-                                        ``gsp_125_meco`` alone)
+                                        ``gsp_125_meco`` and ``gsp_compact``)
    0x1000-0x17FF  WAVE          RW      waveform table. Bits 8:0 are the word.
                                         Bits 10:9 name the lane of a read and
                                         are ignored by a write, which goes to
@@ -208,7 +209,8 @@ starts between the two reads, because LAST_FRAME then returns frame N - 1 and
 FRAME_STATUS only the started part of frame N + 1.
 
 The host reads ID once after each core reset and uses LAST_FRAME only where
-ID is 0x47535003. Every configuration fits the same slot, and on the others
+ID is 0x47535003. Every configuration has the same ports and register map
+apart from these two registers, and on the others
 0x0009 reads 0, whose frame field equals N whenever N is a multiple of 256
 (case M8).
 
@@ -260,8 +262,8 @@ Order where requests meet
    starting between the reads                       started part of frame N + 1, so frame N's count is lost
    ===============================================  =========================================================
 
-The LAST_FRAME rows apply from release 1.4 to ``gsp_125_meco``, the only
-configuration with the register.
+The LAST_FRAME rows apply from release 1.4 to ``gsp_125_meco`` and from
+release 1.5 to ``gsp_compact``, the configurations with the register.
 
 Resets
 ------

@@ -702,6 +702,7 @@ any of these:
    ============  =================================================================
    outline       the core's aspect ratio is within 0.05 of 1.6
    utilization   cells and macros of the floorplan DEF fill 51% to 55% of the core
+                 (the compact: the window of its own table, Compact outline)
    macros        each lane's two macros lie in its slice against the north edge,
                  in the orientation above, with their pins on the edge above,
                  and the channel is within 10% of 150 um
@@ -1226,7 +1227,7 @@ The pool has two parts:
    ==========  =====================  =====
 
 The cluster rows give the cells of one cluster, 29 in all, and the register
-rows the whole register pool, 157 cells.
+rows the whole register pool, 156 cells.
 
 Every spare input is tied through a tie cell of its own cluster or of the
 register pool, and no tie cell drives more than 8 inputs, the kit's fanout
@@ -1262,7 +1263,7 @@ The queue regions hold no spare, and with the pool in they keep the speed
 grade's fill of 75% or less, judged at the first global route.
 
 From the cell sizes in the kit's LEF, a cluster takes 500.77 um2 and the
-register pool 3,469.13 um2, of which the spare flops are 254.02 um2 and
+register pool 3,461.88 um2, of which the spare flops are 254.02 um2 and
 2,032.13 um2. The placed pool of run 42 has 39 clusters and the register pool,
 1,287 cells with 188 flops and 22,992 um2, 3.9% of the 33,242 standard cells
 and 4.0% of their area. The furthest standard cell outside the queue regions
@@ -1419,8 +1420,12 @@ the right area up to whole sites and rows lands over it (review case C4). The
 margins stay 10.08 um west and east and 11.34 um south and north. At four
 slices of 897 sites and 286 rows the die is 1742.40 x 1103.76 um,
 1,923,191 um2. One more site a slice gives 1,925,310 um2 and one more row
-1,929,779 um2, both over the goal, so this is the largest outline near 1.6 to
-1 (1.593) under it.
+1,929,778 um2, both over the goal. Of the outlines under the goal this is the
+one nearest the 1.6 to 1 of the Floorplan section (1.593). Others lie under it
+at other aspects, 904 sites and 284 rows for one (1755.84 x 1096.20 um,
+1,924,752 um2, 1.617). The floorplan stage still reports the core that the 66% setting would ask for,
+1728.00 x 1081.08 um, the rounding up of review case C4, and keeps the derived
+core.
 
 At the floorplan the scanned cells and the macros fill 63.9% of the core, and
 66.1% with the 8% allowance for the clock tree, the scan enable tree, port
@@ -1533,14 +1538,18 @@ rows stands at least one row above the regions, since their top rows are
 where the entries' nets turn upwards and need the Metal2 tracks over them.
 Its centre then lies at y = 156.87 um or higher, 143.64 um above the centres
 of the first row, so it covers a gap's foot only within about 43 um of the gap
-in x, and the clusters at the regions' ends carry the rest. The places for a
+in x. No cluster fits beside the regions at their foot, where the end strips
+and the gaps between lanes are narrower than a cluster's 45.60 um once the
+regions keep their row of space, so every gap's foot is covered from above
+(review case C5). The places for a
 cluster are tried every 10 sites (4.80 um) along x instead of every 41. With
 38-row regions the clusters had to stand on the regions' top rows, one of them
 added its clock net to the Metal2 edge that global routing left over capacity,
 and a 20 um grid of places left four gap feet with no free place. The floorplan
 check measures the coverage on the placed DEF. The compact's queue regions
-keep its own fill of 80% or less with the pool in. TopMetal1 serves over the macros alone, as in ``gsp_125``, so that a later
-metal-only change can be routed below it.
+keep its own fill of 80% or less with the pool in. TopMetal1 serves over the
+macros alone, as in ``gsp_125``, so that a later metal-only change can be
+routed below it.
 
 Floorplan figures
 ^^^^^^^^^^^^^^^^^
@@ -1570,10 +1579,39 @@ Lengths are in um.
    queue fill (%)            80
    ========================  ========================
 
-The queue region rows are the most that a region may take, and the queue fill
-is the most of a region's area that its cells may cover. The south groups must
-lie inside their slices and the west row below the keep-out, which the pins
-rule checks from the positions above.
+The queue region rows are the most that a region may take, the places filled
+the most of its places that its cells may take, and the queue fill the most of
+its area that they may cover. For the compact the check adds these rules to
+those of the Floorplan check section:
+
+.. table::
+
+   ============  =================================================================
+   rule          holds when
+   ============  =================================================================
+   figures       the table above is found and each of its figures is read once,
+                 with no row left unread
+   settings      the settings agree with the table: the utilization inside the
+                 window, the core and die, the slices, the channel, the pin
+                 pitches and both queue fills
+   outline       the die and core equal the table's to 0.005 um, and the core
+                 holds the table's slices
+   macros        each channel equals the table's to 0.01 um
+   keepouts      each model table's keep-out lies at the table's y
+   queue         each of a lane's six regions has the table's width and flops a
+                 row and at most its rows from the core's south edge, fills no
+                 more than the table's share of its places and of its area, and
+                 lies in its lane's slice below the keep-out
+   pins          each group's pins stand at the table's pitch, the groups
+                 ``queue0`` to ``queue3`` lie inside their slices, and the west
+                 row ends below the keep-out
+   ============  =================================================================
+
+The compact's own test adds to the bad inputs of the other configurations a
+copy of the floorplan DEF without the record queue cells (utilization), lane
+0's last south pin moved into slice 1 (pins), and copies of the table with the
+channel 2 um wider (macros), the die 4.32 um wider (outline), one row
+unreadable, one row removed and the title changed (figures).
 
 Finishing
 ---------
