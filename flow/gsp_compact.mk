@@ -103,7 +103,7 @@ COMPACT_OWN := own-scan own-xcheck own-gating own-utilization own-clocks own-clo
 compact-own: $(COMPACT_DESIGN)
 	$(COMPACT_MAKE) -k OWN_STAGE=final $(COMPACT_OWN)
 
-compact-all: compact-design compact-flow compact-sources compact-handoff
+compact-all: compact-design compact-flow compact-pictures compact-sources compact-handoff
 
 # the whole sign-off of the compact, and everything that it reads
 compact-signoff-run: compact-all eco-all
@@ -116,3 +116,12 @@ compact-ci: $(COMPACT_DESIGN) flow/gsp_compact.pins
 	signoff run signoff/gsp_compact.toml --only lock,design,bench --out build/signoff/compact_ci
 	$(COMPACT_MAKE) ci-flow
 	signoff run signoff/gsp_compact.toml --early $(COMPACT)/place/gsp.def --out build/signoff/compact_early
+
+# picture of the compact with its spare cells highlighted, drawn as gsp_125's
+$(COMPACT_FINAL)/spares.png: $(COMPACT_FINAL)/gsp.def flow/highlight_picture.tcl flow/settings.tcl
+	awk '/^COMPONENTS/ {inside = 1; next} /^END COMPONENTS/ {inside = 0} inside && $$1 == "-" && $$2 ~ /^spare_/ {print $$2}' \
+	    $< >$(COMPACT_FINAL)/spares.txt
+	$(call highlight_picture,$<,$(COMPACT_FINAL)/spares.txt,,$@,$(COMPACT_FINAL)/spares_picture.log)
+
+.PHONY: compact-pictures
+compact-pictures: $(COMPACT_FINAL)/gsp.png $(COMPACT_FINAL)/spares.png
