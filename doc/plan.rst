@@ -1613,6 +1613,19 @@ copy of the floorplan DEF without the record queue cells (utilization), lane
 channel 2 um wider (macros), the die 4.32 um wider (outline), one row
 unreadable, one row removed and the title changed (figures).
 
+Result
+^^^^^^
+
+The compact's layout (run 47) routes with no overflow and no violation, and
+its whole sign-off (run 48) passes at +0.728 ns of setup and +0.097 ns of hold,
+with 33,217 cells placed, 1,287 of them spares, 583,244 um2 of cells and 68.5%
+of the core filled. By the project's power check on its final layout, at the
+typical corner and 8.695 ns, the standard cells draw 28.90 mW at full load,
+13.42 mW at partial load and 2.27 mW idle, so idle is 7.9% of full load and
+partial load 46.4% against the limit of 40%. The partial-load miss is that of
+every layout of the block, and the pool's clock gates on the always-on tree
+add to all three loads. Runs 45 to 48 give the comparison with release 1.2.
+
 Finishing
 ---------
 

@@ -55,6 +55,10 @@ standard cells without filler, in um2.
    42   spare-pool        whole sign-off, PASS        +0.269   0      +0.094   0         0      578,284
    43   spare-pool        ECO whole sign-off, PASS    +0.269   0      +0.100   0         0      578,284
    44   release-1.4       make signoff, clean clone   +0.269   0      +0.094   0         0      578,284
+   45   compact-outline   global route, 1 edge over   +0.331   0      \-       1         \-     \-
+   46   compact-outline   routed, floorplan check     +0.429   0      +0.078   0         0      \-
+   47   compact-outline   routed, extracted, GDS      +0.518   0      +0.085   0         0      583,244
+   48   compact-outline   whole sign-off, PASS        +0.728   0      +0.097   0         0      583,244
    ===  ================  ==========================  =======  =====  =======  ========  =====  =======
 
 Runs 1 to 5, 8, 10, 11 and 17 give the flow's own timing, on placement estimates before
@@ -85,10 +89,14 @@ Runs 31 to 34 are built from the patched copy synthesized at 8.0 ns, 24,799 cell
 Runs 37 to 42 are built from the same netlist with the spare pool, and run 43 binds the
 LAST_FRAME change, the patched copy of release 1.4 synthesized at 8.0 ns in 24,850 cells, to
 the spares of run 42.
-``signoff.csv`` holds the main figures of run 22 for ``gsp``, of run 27 for ``gsp_eco`` and of
-run 42 for ``gsp_125`` and of run 43 for ``gsp_125_meco``, written by the sign-off command's
-``--record``. ``spare-pool.png`` and ``metal-only-eco.png`` show the layouts of runs 42 and 43 with
-the spares, and the bound spares and rerouted nets, highlighted by ``flow/highlight_picture.tcl``.
+Runs 45 to 48 are those of ``gsp_compact``, the compact outline of release 1.5, built from the
+patched copy of release 1.4 synthesized at 8.695 ns in 24,888 cells. Runs 45 to 47 give the
+flow's own timing (run 45 at placement, where its global route stopped) and run 48 the
+sign-off's. ``signoff.csv`` holds the main figures of run 22 for ``gsp``, of run 27 for
+``gsp_eco``, of run 42 for ``gsp_125``, of run 43 for ``gsp_125_meco`` and of run 48 for
+``gsp_compact``, written by the sign-off command's ``--record``. ``spare-pool.png`` and ``metal-only-eco.png`` show the layouts of runs 42 and 43 with
+the spares, and the bound spares and rerouted nets, highlighted by ``flow/highlight_picture.tcl``,
+and ``compact-outline.png`` the layout of run 47 with its spares highlighted.
 
 The pictures ``sram-clock-lift.png``, ``first-route.png``,
 ``eco-hold-margin.png``, ``route-congestion.png``, ``rtl-freeze.png``,

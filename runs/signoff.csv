@@ -50,6 +50,23 @@ gsp_125_meco,setup_slack_ns,0.269476
 gsp_125_meco,synth_cells,24850
 gsp_125_meco,timed_endpoints,27645
 gsp_125_meco,wire_length_um,2.26165e+06
+gsp_compact,bench_activity_end_ns,406982
+gsp_compact,bench_activity_start_ns,371281
+gsp_compact,bench_latency_cycles,9
+gsp_compact,bench_mpix_per_s,460.03
+gsp_compact,cell_area_um2,583244
+gsp_compact,core_area_um2,1.86188e+06
+gsp_compact,die_area_um2,1.92319e+06
+gsp_compact,excepted_endpoints,1752
+gsp_compact,exceptions,18
+gsp_compact,hold_slack_ns,0.096854
+gsp_compact,max_delays_ns,68.695
+gsp_compact,period_ns,8.695
+gsp_compact,power_mw,73.1173
+gsp_compact,setup_slack_ns,0.727514
+gsp_compact,synth_cells,24888
+gsp_compact,timed_endpoints,27734
+gsp_compact,wire_length_um,2.25108e+06
 gsp_eco,bench_activity_end_ns,406982
 gsp_eco,bench_activity_start_ns,371281
 gsp_eco,bench_latency_cycles,9
