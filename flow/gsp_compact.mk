@@ -75,6 +75,13 @@ COMPACT_KEEP := $(addprefix -o $(COMPACT_FINAL)/,gsp.odb gsp.def gsp.v gsp.gds g
 # $(call pin_order_same,PINS,PINS): edge, layer and port of every line, in file order
 pin_order_same = diff <(awk '!/^\#/ {print $$1, $$2, $$4}' $(1)) <(awk '!/^\#/ {print $$1, $$2, $$4}' $(2))
 
+# The layout's files are also file targets, since the top's hand-off reaches the compact before
+# compact-all does, outside the sub-make whose own rules make them.
+ifneq ($(BUILD),$(COMPACT))
+$(COMPACT_FINAL)/gsp.gds $(COMPACT_FINAL)/gsp.def $(COMPACT_FINAL)/gsp.png &: $(COMPACT_DESIGN) flow/gsp_compact.pins
+	$(COMPACT_MAKE) final
+endif
+
 .PHONY: compact-handoff-views compact-handoff
 compact-handoff-views: $(COMPACT_FINAL)/gsp.gds
 	$(COMPACT_MAKE) $(COMPACT_KEEP) handoff HANDOFF_DIR=$(COMPACT_HANDOFF_DIR)
