@@ -23,11 +23,11 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 Release 1.2 (configuration `gsp_eco`, the frame status ECO on the layout of release 1.1) is the 115
 MHz block, and release 1.5's `gsp_compact` is the same block with LAST_FRAME in a smaller outline.
 Release 1.4 gives the 125 MHz grade `gsp_125` a spare pool, and `gsp_125_meco` is the metal-only
-ECO on it. Figures come from run 48, the whole sign-off of `gsp_compact`, and run 47, the
-project's own checks on its layout ([runs/compact-outline.rst](runs/compact-outline.rst)), and
-for the earlier releases from their release run, run 44 ([runs/release-1.4.rst](runs/release-1.4.rst)).
-They equal those of run 27 for release 1.2 and of runs 42 and 43 for release 1.4, which wrote
-their rows of `runs/signoff.csv` as run 48 did for release 1.5. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV derates and
+ECO on it. Figures come from the release run of release 1.5, run 49, which is `make signoff` on a
+clean clone of commit 8bb2596: its whole sign-off of each configuration and the project's own
+checks on each layout ([runs/release-1.5.rst](runs/release-1.5.rst)). They equal those of run 27
+for release 1.2, of runs 42 and 43 for release 1.4 and of run 48 for release 1.5, which wrote
+their rows of `runs/signoff.csv`. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV derates and
 extracted parasitics, and hold also at the typical and fast corners.
 
 | target | specification | 115 MHz, release 1.2 | compact, release 1.5 | 125 MHz with spares, release 1.4 | metal-only ECO, release 1.4 |
@@ -81,10 +81,13 @@ against the goal of 1,925,000 um2, with its own spare pool of 1,287 cells. Its p
 edges and their order along each edge are release 1.2's; each lane's south pins stand as one
 group inside its slice at 3.84 um, and the west row at 2.52 um. Its whole sign-off gave SIGNOFF
 PASS (run 48), and the project's own checks on its layout pass but for partial-load power
-([runs/compact-outline.rst](runs/compact-outline.rst)). The four earlier configurations keep
-their settings, and their final DEFs, rebuilt in a clean clone of commit 87d55a5 with the
-changed flow scripts, equal those of release 1.4 by checksum. The release run of release 1.5, `make signoff` on a
-clean clone, has not been recorded yet.
+([runs/compact-outline.rst](runs/compact-outline.rst)). Release 1.5 is commit 8bb2596. `make
+signoff` on a clean clone of it (run 49) rebuilt all five layouts and every view and gave
+SIGNOFF PASS for `gsp`, `gsp_eco`, `gsp_125`, `gsp_125_meco` and `gsp_compact`, each with
+`record` passing, and every figure above; the final DEFs of the four earlier configurations
+equal release 1.4's by checksum, and `signoff run --release` of `gsp_compact` on that build gave
+SIGNOFF PASS ([runs/release-1.5.rst](runs/release-1.5.rst)). Commits after 8bb2596 add only
+records and documents.
 
 Release 1.4 is commit b27fdf8, release 1.3 commit 0a7deeb, release 1.2 commit 69690d8, release
 1.1 commit f9b7049 and release 1.0 commit 365a9de. Each is rebuilt from its own commit in a clean
