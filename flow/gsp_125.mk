@@ -48,6 +48,12 @@ g125-place: $(ECO_DESIGN)
 g125-flow: $(ECO_DESIGN)
 	$(G125_MAKE) synth place picture check-floorplan final check-spares equiv
 
+# the final layout for rules of the top that read it before g125-flow runs
+ifneq ($(BUILD),$(G125))
+$(G125)/final/gsp.def: $(G125_DESIGN)
+	$(G125_MAKE) final
+endif
+
 # the floorplan check on broken copies of the placed DEF, spare cases included
 .PHONY: g125-floorplan-test
 g125-floorplan-test: $(ECO_DESIGN)
