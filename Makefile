@@ -51,6 +51,9 @@ include flow/last_frame.mk
 include flow/gsp_125_meco.mk
 include flow/gsp_compact.mk
 include flow/compact_checks.mk
+include flow/memory_test.mk
+include flow/host_branch.mk
+include flow/slot_figures.mk
 
 # hand-off views of every release
 # At the top, make handoff also writes the views of releases 1.2 to 1.5, whose sub-makes write
@@ -96,8 +99,9 @@ early: $(EARLY_INPUT) $(FUNC_SDC) $(SHIFT_SDC)
 signoff-ci:
 	signoff run signoff/gsp.toml --only $(CI_CHECKS) --out build/signoff/ci
 
-# The whole run and the project's own checks run on the layouts of releases 1.1 to 1.5, and any
-# one failing fails the target.
+# The whole run and the project's own checks run on the layouts of releases 1.1 to 1.5, the memory
+# test and the host's branch on the RTL and the compact's netlist, and any one failing fails the
+# target.
 signoff: all final chip-sources eco-all g125-all meco-all compact-all
 	status=0; \
 	signoff run signoff/gsp.toml --out build/signoff/gsp || status=1; \
@@ -111,6 +115,7 @@ signoff: all final chip-sources eco-all g125-all meco-all compact-all
 	    meco-proof meco-proof-test meco-bench-test || status=1; \
 	signoff run signoff/gsp_compact.toml --out build/signoff/gsp_compact || status=1; \
 	$(MAKE) -k compact-own compact-floorplan-test compact-rtl || status=1; \
+	$(MAKE) -k memory-test memory-test-netlist memory-test-test host-branch host-branch-test || status=1; \
 	exit $$status
 
 # landing
@@ -120,7 +125,7 @@ all: synth $(FLOW_TARGETS) equiv chip-sources eco-all g125-all meco-all compact-
 ci-flow: $(FLOW_CI_TARGETS) equiv
 
 ci: signoff-ci own-collision own-queue-checks own-reset ci-flow early eco-signoff-ci eco-proof eco-proof-test \
-    eco-bench-test g125-ci meco-ci meco-bench-test compact-ci
+    eco-bench-test g125-ci meco-ci meco-bench-test compact-ci memory-test-ci host-branch host-branch-test
 
 clean:
 	rm -rf $(BUILD) build/signoff

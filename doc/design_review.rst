@@ -22,6 +22,8 @@ sign-off of the base with spares added M11. The compact outline of release 1.5
 was reviewed before design work (C1 to C4), and its specification, with the
 settings and the first layouts that realize it, was reviewed against the
 requirements by a reviewer who had no part in it, which added C5 to C9.
+The plan of release 1.6, the memory test through the register port, was
+reviewed before design work and added B1 to B3.
 Each row gives the failing
 case, its severity, the fix now in the specification, and the testbench run or
 layout run that covers it. The testbench runs are named by their ``+test``
@@ -261,11 +263,11 @@ value.
          compares: the change mapped onto spare masters            nor2, 4 inverters, 2 a21oi and 2 o21ai, enough for  decode comes from the register
          needs about 25 nand2, nor2 and inverters, and             two 16-bit compares                                 pool
          a cluster holds five nand2 and nor2
-   M8    On ``gsp``, ``gsp_eco`` and ``gsp_125``         moderate  The host reads ID once after each core reset and    not simulated: the bench of
-         address 0x0009 reads 0, whose frame field                 uses LAST_FRAME only where ID is 0x47535003         ``gsp_125`` is locked with its
-         equals N when N is a multiple of 256, so the                                                                  function, and the LAST_FRAME bench
-         release 1.4 host procedure takes a count of 0                                                                 checks ID in every run
-         and stops refreshing
+   M8    On ``gsp``, ``gsp_eco`` and ``gsp_125``         moderate  The host reads ID once after each core reset and    ``make host-branch`` (release 1.6)
+         address 0x0009 reads 0, whose frame field                 uses LAST_FRAME only where ID is 0x47535003         on the RTL of the three functions,
+         equals N when N is a multiple of 256, so the                                                                  and ``make host-branch-test``,
+         release 1.4 host procedure takes a count of 0                                                                 whose run under the wrong ID's
+         and stops refreshing                                                                                          expectation fails
    M9    30 asynchronous reset pins on LAST_FRAME need   moderate  LAST_FRAME takes no asynchronous reset. Its gate    ``core_reset`` and
          the core reset tree, whose leaf nets are                  opens during a core reset, when the counts are 0,   ``both_resets``, and ``make meco-
          mostly at the kit's fanout limit of 8, and use            so it clears at the core edges of the reset, and    bench-test``, whose copy without
@@ -307,7 +309,10 @@ value.
          slot: a chip laid out from them would reserve             compact's outline, pin places, pitches, straps and  pin file must keep release 1.2's
          a 1896.00 x 1194.48 um slot and wire the DMA              feed points from its final DEF, its timing views    order and fails on a copy with two
          bus at 4.32 um, where the compact's south pins            and its power                                       pins exchanged, and the sign-off's
-         stand at 3.84 um in five groups                                                                               ``frozen`` check (run 48)
+         stand at 3.84 um in five groups                                                                               ``frozen`` check (run 48); from
+                                                                                                                       release 1.6 the figures are
+                                                                                                                       generated from the final DEF and
+                                                                                                                       compared by ``make handoff``
    C7    Partial load of the compact is 46.4% of full    moderate  The specification's section and the README give     ``make compact-own``, failing on
          load (13.42 of 28.90 mW) against 40%, and                 the three loads, and the pending row of the         partial load alone (run 47)
          neither the specification's section nor the               partial-load miss takes the compact's figure
@@ -324,4 +329,22 @@ value.
          3,469.13, the utilization report named 54% for
          the compact, and the floorplan log asks for a
          core over the goal
+   B1    The test time counted request to acknowledge    moderate  The interface specification gives the whole         ``make memory-test``, whose march
+         alone: with a host that answers at the next               four-phase period of a table access beside request  reports its simulated time beside
+         register edge, reg_ack falls two edges after              to acknowledge, and the integration notes derive    the derived figure
+         the request drops and the next request waits              the test time from it
+         for it, so an access takes about nine cycles,
+         0.36 us, and the march about 18.4 ms, not 15
+         ms
+   B2    A fault forced on a macro pin is not one bit    moderate  Faults are forced inside one macro's simulation     the bad inputs of ``make
+         on the netlist: bits 63:32 of a model macro's             model, on its read data register, address           memory-test`` on the RTL and of
+         mask are the half select, the host address bit            selection and bit-mask selection, the same way on   ``make memory-test-netlist`` on
+         0 shared by all lanes, so forcing mask pin 40             the RTL and the netlist, and the check requires     the compact's final netlist
+         of lane 2 moves every half-0 access and the               that exactly the injected lane, table, word and
+         march fails first in lane 0                               bit fail
+   B3    With the input idle but the drive slice full    moderate  The test starts with the input idle and both        the stall case of ``make
+         behind a held ``drv_ready``, the pipeline does            outputs empty, after a core reset, which keeps the  memory-test``, whose first access
+         not advance, no bubble is taken and the first             tables, or once the outputs have drained            waits behind the stall and
+         table access waits for ever                                                                                   completes after it
+
    ====  ==============================================  ========  ==================================================  ==================================

@@ -91,6 +91,35 @@ is at most a few core cycles unless the outputs stall. Every access, table
 writes included, is self-contained and has no side effect beyond its written
 value, so an access carried out twice leaves the same state.
 
+A table access takes its bubble at the first core edge at which the pipeline
+advances, and the pipeline advances at every edge at which neither output slice
+holds two words. With the input idle and both outputs empty (``rec_out_tvalid``
+and ``drv_valid`` at 0) a table access therefore never waits. While an output
+stalls with its slice full, no bubble is taken and the access waits until the
+stall ends, however long that is.
+
+The whole four-phase period counts from one request to the next. For a host
+that raises ``reg_req`` just after the ``reg_clk`` edge at which it sees
+``reg_ack`` at 0, and lowers it just after the edge at which it sees
+``reg_ack`` at 1, a table access with no traffic takes the cycles below at
+115 MHz, waveform words and model halves alike. The port accepts a request
+only once the core's acknowledge of the previous access has fallen through its
+synchronizer, one edge after ``reg_ack`` falls, so back to back each access
+waits one cycle more than an isolated one. The memory test of the integration
+notes measures these figures on every access.
+
+.. table::
+
+   ===========================  =================  =========================
+   access                       request to         request to next request
+                                acknowledge        (``reg_clk`` cycles)
+                                (``reg_clk``
+                                cycles)
+   ===========================  =================  =========================
+   first after an idle port     6                  8
+   back to back                 7                  9 (0.36 us at 25 MHz)
+   ===========================  =================  =========================
+
 A register write takes effect at the fourth ``core_clk`` edge after the first
 ``core_clk`` edge that samples ``reg_req`` at 1. That edge and the next carry
 the request through its synchronizer, the third copies address and data, the

@@ -349,6 +349,11 @@ Each lane has one of each. Each macro sits behind its own wrapper, which ties
 the BIST inputs off, ties A_DLY to 1, drives the bit mask and forces the memory
 enable low in test mode. Tables are not cleared by reset.
 
+The macros are outside the scan chains and their BIST inputs are tied off, so
+the tables are tested from the register port by a March C- run, whose
+procedure, time and fault coverage are given in the Test section of the
+integration notes.
+
 A table write must complete as requested or not at all. The flops whose state
 selects a host access, its write enable and the address multiplexer (the
 access pending flags, the bubble request, the bubble position and the output
