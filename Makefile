@@ -57,9 +57,11 @@ include flow/slot_figures.mk
 
 # hand-off views of every release
 # At the top, make handoff also writes the views of releases 1.2 to 1.5, whose sub-makes write
-# their own under their own HANDOFF_DIR.
+# their own under their own HANDOFF_DIR, and then compares the integration notes' slot figures
+# with the five final DEFs.
 ifeq ($(HANDOFF_DIR),build/gsp/handoff)
 handoff: eco-handoff g125-handoff meco-handoff compact-handoff
+handoff: slot-figures-check slot-figures-test
 endif
 
 # equivalence

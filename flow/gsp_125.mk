@@ -50,7 +50,7 @@ g125-flow: $(ECO_DESIGN)
 
 # the final layout for rules of the top that read it before g125-flow runs
 ifneq ($(BUILD),$(G125))
-$(G125)/final/gsp.def: $(G125_DESIGN)
+$(G125)/final/gsp.def $(G125)/final/gsp.odb $(G125)/final/gsp.gds &: $(G125_DESIGN)
 	$(G125_MAKE) final
 endif
 

@@ -61,7 +61,3 @@ slot-figures-test: $(ECO_LAYOUT_DIR)/gsp.def $(SLOT_SCRIPT) scripts/chip_grid_so
 	done
 	{ echo "slot-figures-check fails on the bad input $(SLOT_BAD)/gsp.def, $(SLOT_MOVED) moved by $(SLOT_SHIFT) um:"; \
 	    cat $(SLOT_BAD)/against_$(SLOT_REFERENCE).log $(SLOT_BAD)/against_gsp.log; } | tee $(SLOT_BAD)/result.txt
-
-ifeq ($(HANDOFF_DIR),build/gsp/handoff)
-handoff: slot-figures-check slot-figures-test
-endif
