@@ -106,7 +106,8 @@ that raises ``reg_req`` just after the ``reg_clk`` edge at which it sees
 only once the core's acknowledge of the previous access has fallen through its
 synchronizer, one edge after ``reg_ack`` falls, so back to back each access
 waits one cycle more than an isolated one. The memory test of the integration
-notes measures these figures on every access.
+notes measures these figures on every access, and every access of run 50 took
+them.
 
 .. table::
 
