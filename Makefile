@@ -107,7 +107,7 @@ signoff-ci:
 signoff: all final chip-sources eco-all g125-all meco-all compact-all
 	status=0; \
 	signoff run signoff/gsp.toml --out build/signoff/gsp || status=1; \
-	$(MAKE) -k own OWN_STAGE=final || status=1; \
+	$(MAKE) -k own own-test OWN_STAGE=final || status=1; \
 	signoff run signoff/gsp_eco.toml --out build/signoff/gsp_eco || status=1; \
 	$(MAKE) -k eco-own eco-test || status=1; \
 	signoff run signoff/gsp_125.toml --out build/signoff/gsp_125 || status=1; \
