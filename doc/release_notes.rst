@@ -47,8 +47,8 @@ every read element reads each lane. The test runs on the RTL of the three
 functions (release 1.1, the frame status patch and the LAST_FRAME copy) and on
 the final netlist of ``gsp_compact``. Its bad inputs are faults forced inside
 one macro's simulation model, on nets that nothing outside the macro loads: a
-read data bit stuck at 0 and at 1, an address bit of one lane's waveform macro
-and a bit-mask bit of one lane's model macro. Each must fail naming exactly the
+read data bit stuck at 0 and at 1, a low and the top address bit of one lane's
+waveform macro and a bit-mask bit of one lane's model macro. Each must fail naming exactly the
 injected lane, table, word and bit. The stall case starts the test while the
 drive slice stands full behind a held ``drv_ready``, and its first access must
 wait until the outputs drain. The procedure, its time and its coverage are
@@ -66,13 +66,17 @@ The memory test runs are recorded in run 50:
 - In the stall case the first access was held for the 200 cycles of the stall
   and completed 6 cycles after it, and its bad input, a stall released after
   20 cycles, failed.
-- The four bad inputs failed on the RTL and on the netlist alike, each naming
-  its injected lane, table, first word and bit alone: lane 1's waveform read
-  bit 13 stuck at 0 at word 0, lane 3's model read bit 37 stuck at 1 at word 1
-  bit 5, lane 2's waveform address bit 3 stuck at 0 at word 8 on all 32 bits,
-  and lane 2's model mask bit 40 stuck at 1 at word 1 bit 8.
+- The four bad inputs of run 50 failed on the RTL and on the netlist alike,
+  each naming its injected lane, table, first word and bit alone: lane 1's
+  waveform read bit 13 stuck at 0 at word 0, lane 3's model read bit 37 stuck
+  at 1 at word 1 bit 5, lane 2's waveform address bit 3 stuck at 0 at word 8
+  on all 32 bits, and lane 2's model mask bit 40 stuck at 1 at word 1 bit 8.
 - ``make memory-test-ci`` took 4 s, and the checker failed on its own bad
   input, a case file that names the wrong lane.
+- After run 50 a fifth bad input holds the top address bit of lane 0's
+  waveform macro at 1 over the whole table, which the 32-word runs could not
+  reach. It failed first at word 256 on all 32 bits in ``up(r0,w1)``, with
+  2,048 mismatches as the checker's model gives them, in 13 s on the RTL.
 
 The slot figures of the integration notes (die and core, every pin's edge,
 layer and position, each edge's pitch and the power feed points) are written
@@ -197,10 +201,11 @@ Not checked, or checked only in part, with the release that first listed each:
   checks, and its faults are forced inside that model on the read data,
   address selection and bit-mask selection alone, held from the start of the
   run. Transition and coupling faults are not injected (1.6).
-- The memory test's bad inputs march 32 words and its CI march 64, so they
-  reach the low five and six bits of the register port's word address. Only
-  the whole march, outside CI, reaches all nine, and no address fault above
-  bit 5 is injected (1.6).
+- The memory test's bad inputs on the read data and mask and on address bit 3
+  march 32 words, and its CI march 64, so they reach the low five and six bits
+  of the register port's word address. The top address bit's bad input marches
+  the whole waveform table, and address bits 4 to 7 are reached by the whole
+  march alone, with no fault injected on them (1.6).
 - The memory test's checkerboard alternates over the macros' logical map,
   since the cells' physical order is not known to the block. One phase
   between the clocks was run, through which the access period drifts over
@@ -215,11 +220,11 @@ Targets added:
    target                        what it does
    ============================  =============================================
    ``make memory-test``          the whole march on the RTL of the three
-                                 functions, with the stall case and the four
+                                 functions, with the stall case and the
                                  bad inputs, and a summary of each run's
                                  verdict and simulated time
    ``make memory-test-netlist``  the march on the compact's final netlist,
-                                 with the four bad inputs
+                                 with the bad inputs
    ``make memory-test-ci``       a shortened march on the RTL, the stall
                                  case, the bad inputs and the check of their
                                  verdicts
