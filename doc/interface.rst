@@ -86,10 +86,11 @@ Every access is a four-phase handshake on ``reg_clk``:
    raises the next request.
 
 A register access takes about six ``reg_clk`` cycles from request to
-acknowledge, and a table access the same plus the wait for its bubble, which
-is at most a few core cycles unless the outputs stall. Every access, table
-writes included, is self-contained and has no side effect beyond its written
-value, so an access carried out twice leaves the same state.
+acknowledge when the port was idle, and a cycle more back to back for the
+reason given below. A table access takes the same plus the wait for its
+bubble, which is at most a few core cycles unless the outputs stall. Every
+access, table writes included, is self-contained and has no side effect beyond
+its written value, so an access carried out twice leaves the same state.
 
 A table access takes its bubble at the first core edge at which the pipeline
 advances, and the pipeline advances at every edge at which neither output slice

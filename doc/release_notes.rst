@@ -34,9 +34,14 @@ run has closed is listed again under release 1.6, the newest.
 Release 1.6
 -----------
 
-Release 1.6 changes no RTL, patch, constraint, layout script or setting, so
-its five final DEFs are meant to equal release 1.5's by checksum, which its
-release run compares.
+Release 1.6 is commit abd2dfb, rebuilt with ``git checkout abd2dfb && make
+signoff``. Its release run, run 51, is ``make signoff`` on a clean clone of
+that commit, which took 2 hours 22 minutes and gave SIGNOFF PASS for all five
+configurations, with the own checks failing only on the rows of
+``signoff/pending``. The release changes no RTL, patch, constraint, layout
+script or setting, and the five final DEFs of run 51 equal release 1.5's by
+checksum. ``signoff run --release`` of ``gsp_compact`` on that build gave
+SIGNOFF PASS, and ``make ci`` on a clean clone took 15 minutes 58 seconds.
 
 Release 1.6 adds a memory test of the eight SRAM tables through the register
 port. Each table is marched with March C- (``any(w0)``, ``up(r0,w1)``,
@@ -113,7 +118,7 @@ Closed:
   1.0, which ``make signoff`` now runs beside ``make own``; on the layout of
   release 1.5 every one of them failed as it must, in 40 s
 
-Open, listed in ``signoff/pending``, with the figures of release 1.5:
+Open, listed in ``signoff/pending``, with the figures of run 51, equal to release 1.5's:
 
 - partial-load power, 45.9% of full load against 40% on ``gsp`` (12.32 of
   26.82 mW) and ``gsp_eco`` (12.42 of 27.04 mW), 46.5% on ``gsp_125`` (14.01

@@ -61,6 +61,7 @@ standard cells without filler, in um2.
    48   compact-outline   whole sign-off, PASS        +0.728   0      +0.097   0         0      583,244
    49   release-1.5       make signoff, clean clone   +0.728   0      +0.097   0         0      583,244
    50   memory-test       memory test, RTL, netlist   \-       \-     \-       \-        \-     \-
+   51   release-1.6       make signoff, clean clone   +0.728   0      +0.097   0         0      583,244
    ===  ================  ==========================  =======  =====  =======  ========  =====  =======
 
 Runs 1 to 5, 8, 10, 11 and 17 give the flow's own timing, on placement estimates before
@@ -97,7 +98,8 @@ flow's own timing (run 45 at placement, where its global route stopped) and run 
 sign-off's. Run 49 is the release run of release 1.5, with the figures of ``gsp_compact``; its
 runs of the four earlier configurations gave those of runs 22, 27, 42 and 43. Run 50 simulates the
 memory test of release 1.6 on the RTL and on the compact's final netlist of run 49, and
-changes no layout. ``signoff.csv`` holds the main figures of run 22 for ``gsp``, of run 27 for
+changes no layout. Run 51 is the release run of release 1.6, whose five final DEFs equal
+release 1.5's, with the figures of ``gsp_compact``. ``signoff.csv`` holds the main figures of run 22 for ``gsp``, of run 27 for
 ``gsp_eco``, of run 42 for ``gsp_125``, of run 43 for ``gsp_125_meco`` and of run 48 for
 ``gsp_compact``, written by the sign-off command's ``--record``. ``spare-pool.png`` and ``metal-only-eco.png`` show the layouts of runs 42 and 43 with
 the spares, and the bound spares and rerouted nets, highlighted by ``flow/highlight_picture.tcl``,

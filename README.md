@@ -18,11 +18,10 @@ See the [specification](doc/plan.rst), the [interface](doc/interface.rst), the
 
 ## Targets and results
 
-Figures come from [run 49](runs/release-1.5.rst), `make signoff` on a clean clone of commit
-8bb2596, which gave again the sign-off figures of runs 22, 27, 42, 43 and 48 in `runs/signoff.csv`.
-The figures of `gsp` outside that file are those of its [release run 23](runs/release-1.1.rst),
-the last run that compared them. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV derates
-and extracted parasitics, and hold also at the typical and fast corners.
+Figures come from [run 51](runs/release-1.6.rst), `make signoff` on a clean clone of commit
+abd2dfb, release 1.6, which gave again the sign-off figures of runs 22, 27, 42, 43 and 48 in
+`runs/signoff.csv` and every figure below. Timing is at the slow corner (1.08 V, 125 C) with 5%
+OCV derates and extracted parasitics, and hold also at the typical and fast corners.
 
 | target | specification | `gsp`, 115 MHz, release 1.1 | `gsp_eco`, frame status ECO, release 1.2 | `gsp_compact`, compact outline, release 1.5 | `gsp_125`, 125 MHz with spares, release 1.4 | `gsp_125_meco`, metal-only ECO, release 1.4 |
 |---|---|---|---|---|---|---|
@@ -59,8 +58,9 @@ the typical corner (the speed grade at 8.0 ns, the SRAMs from their Liberty) and
 
 ## Status
 
-The block is **not signed off**. Run 49 gave SIGNOFF PASS for all five configurations, and the
-own checks passed on all five layouts but for the rows of `signoff/pending`, which stay open:
+The block is **not signed off**. Release 1.6 is commit abd2dfb. Its release run, run 51, gave
+SIGNOFF PASS for all five configurations, and the own checks and the memory test passed on all
+five layouts but for the rows of `signoff/pending`, which stay open:
 
 - `own-power`: partial load draws 45.9% to 46.5% of full load on every layout against 40%, because
   a record's entry write, entry clock, output multiplexer and port buffers draw 3.38 mW, so the
