@@ -3,8 +3,13 @@ set -uo pipefail
 
 window=0
 start=()
+defines=()
 while [ $# -gt 0 ]; do
     case $1 in
+        -d)
+            defines+=("-D$2")
+            shift 2
+            ;;
         -w)
             window=1
             saif=$2
@@ -23,7 +28,7 @@ while [ $# -gt 0 ]; do
     esac
 done
 if [ $# -lt 3 ]; then
-    echo "usage: gate_sim.sh [-s SEED] [-w SAIF SCOPE FROM_NS TO_NS] LOG TOP FILE... [+PLUSARG...]" >&2
+    echo "usage: gate_sim.sh [-d DEFINE] [-s SEED] [-w SAIF SCOPE FROM_NS TO_NS] LOG TOP FILE... [+PLUSARG...]" >&2
     exit 2
 fi
 log=$1
@@ -32,7 +37,7 @@ shift 2
 
 # four states, kit cell models without timing
 # With -s the flops start from a random state of that seed instead of X.
-options=(--top "$top" --threads "${SIM_THREADS:-1}" -nospecify -DFUNCTIONAL "${start[@]}")
+options=(--top "$top" --threads "${SIM_THREADS:-1}" -nospecify -DFUNCTIONAL "${defines[@]}" "${start[@]}")
 
 if [ $window -eq 0 ]; then
     $SIM $SIM_FLAGS "${options[@]}" "$@" >"$log" 2>&1
