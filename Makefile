@@ -6,7 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 BUILD := build/gsp
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FROZEN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/gsp_func.sdc
 SHIFT_SDC := constraints/gsp_shift.sdc
 
@@ -22,6 +22,27 @@ endef
 
 .PHONY: FORCE
 FORCE:
+
+# patched copy
+# The RTL of release 1.1 stays frozen. Every configuration builds on a copy with the register port's
+# reset mend, whose design file names the copy's RTL and the frozen bench and model.
+MEND_SRC := build/gsp/src
+MEND_PATCHES := eco/register_reset_rtl.patch
+GSP_DESIGN := build/gsp/design.json
+GSP_RTL := $(addprefix $(MEND_SRC)/,$(FROZEN_RTL))
+RTL := $(GSP_RTL)
+
+$(MEND_SRC)/inputs.sha256: design.json $(FROZEN_RTL) $(MEND_PATCHES) FORCE
+	$(content_stamp)
+
+$(GSP_DESIGN) $(GSP_RTL) &: $(MEND_SRC)/inputs.sha256
+	rm -rf $(MEND_SRC)/design.json $(MEND_SRC)/rtl
+	cp -r design.json rtl $(MEND_SRC)/
+	for patch in $(MEND_PATCHES); do patch -s -p1 -d $(MEND_SRC) <$$patch; done
+	sed -E 's#"rtl/#"$(MEND_SRC)/rtl/#g' $(MEND_SRC)/design.json >$(GSP_DESIGN)
+
+.PHONY: gsp-src
+gsp-src: $(GSP_DESIGN)
 
 # synthesis
 SYNTH_DIR := $(BUILD)/synth
@@ -54,6 +75,11 @@ include flow/compact_checks.mk
 include flow/memory_test.mk
 include flow/host_branch.mk
 include flow/slot_figures.mk
+
+# the RTL runs of gsp read the patched copy
+ifeq ($(RTL),$(GSP_RTL))
+$(RTL_CHECKS) $(RTL_CHECK_TESTS) host-branch $(MEMTEST)/rtl/release_1.1.txt: $(GSP_DESIGN)
+endif
 
 # hand-off views of every release
 # At the top, make handoff also writes the views of releases 1.2 to 1.5, whose sub-makes write
@@ -98,7 +124,7 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 early: $(EARLY_INPUT) $(FUNC_SDC) $(SHIFT_SDC)
 	signoff run signoff/gsp.toml --early $(EARLY_INPUT) --out build/signoff/early
 
-signoff-ci:
+signoff-ci: $(GSP_DESIGN)
 	signoff run signoff/gsp.toml --only $(CI_CHECKS) --out build/signoff/ci
 
 # The whole run and the project's own checks run on the layouts of releases 1.1 to 1.5, the memory
@@ -126,7 +152,7 @@ all: synth $(FLOW_TARGETS) equiv chip-sources eco-all g125-all meco-all compact-
 
 ci-flow: $(FLOW_CI_TARGETS) equiv
 
-ci: signoff-ci own-collision own-queue-checks own-reset ci-flow early eco-signoff-ci eco-proof eco-proof-test \
+ci: signoff-ci own-collision own-queue-checks own-reset own-test-reset ci-flow early eco-signoff-ci eco-proof eco-proof-test \
     eco-bench-test g125-ci meco-ci meco-bench-test compact-ci memory-test-ci host-branch host-branch-test
 
 clean:

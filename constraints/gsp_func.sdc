@@ -89,10 +89,11 @@ set_false_path -hold -from [get_ports reg_rst_n]
 
 # register port crossing
 # core_clk and reg_clk are asynchronous. Every path between them ends on the first stage of a
-# two-flop synchronizer (request, acknowledge, core_ready) or on a register that a synchronized
-# handshake qualifies (held address and data, read data). The bound of one core period lets the
-# held words settle before the synchronized level that qualifies them, and hold has no meaning
-# across the boundary.
+# two-flop synchronizer (request, acknowledge, core_ready), on a register that a synchronized
+# handshake qualifies (held address and data, read data) or, from the core reset's synchronizer,
+# on the clears of the register side's acknowledge and core_ready synchronizers, whose inputs are
+# 0 while the core reset is released. The bound of one core period lets the held words settle
+# before the synchronized level that qualifies them, and hold has no meaning across the boundary.
 set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk] $core_period
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk] $core_period
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]

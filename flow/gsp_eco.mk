@@ -1,10 +1,11 @@
 # frame status ECO (release 1.2)
-# The RTL and test patches in eco/ apply to a copy under ECO_BUILD. The copy's design file names
-# its own RTL, bench and model, and the ECO layout starts from the routed database of gsp.
+# The register port's reset mend and the frame status RTL and test patches in eco/ apply to a copy
+# under ECO_BUILD. The copy's design file names its own RTL, bench and model, and the ECO layout
+# starts from the routed database of gsp, which has the mend too.
 ECO_BUILD := build/gsp_eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_DESIGN := $(ECO_BUILD)/design.json
-ECO_PATCHES := eco/frame_status_rtl.patch eco/frame_status_test.patch
+ECO_PATCHES := $(MEND_PATCHES) eco/frame_status_rtl.patch eco/frame_status_test.patch
 ECO_SYNTH_DIR := $(ECO_BUILD)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/gsp.v
 ECO_LAYOUT_DIR := $(ECO_BUILD)/final
@@ -12,7 +13,7 @@ ECO_START_DB := $(ECO_DIR)/gsp.odb
 ECO_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
 # patched copy
-$(ECO_SRC)/inputs.sha256: design.json $(RTL) $(BENCH_FILES) $(ECO_PATCHES) FORCE
+$(ECO_SRC)/inputs.sha256: design.json $(FROZEN_RTL) $(BENCH_FILES) $(ECO_PATCHES) FORCE
 	$(content_stamp)
 
 $(ECO_DESIGN): $(ECO_SRC)/inputs.sha256

@@ -1,7 +1,7 @@
 # LAST_FRAME on the 125 MHz speed grade, gsp_125_meco (release 1.4)
-# The two patches of release 1.2 and the two of LAST_FRAME apply to a copy under MECO. Its design
-# file is the copy's own at 8.0 ns, written as gsp_125's is, and its bench also takes the speed
-# grade's seeded runs.
+# The reset mend, the two patches of release 1.2 and the two of LAST_FRAME apply to a copy under
+# MECO. Its design file is the copy's own at 8.0 ns, written as gsp_125's is, and its bench also
+# takes the speed grade's seeded runs.
 MECO := build/gsp_125_meco
 MECO_SRC := $(MECO)/src
 MECO_DESIGN := $(MECO)/design.json
@@ -10,7 +10,7 @@ MECO_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(M
 MECO_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(MECO_DESIGN)"))["bench"]["files"]))')
 
 # patched copy
-$(MECO_SRC)/inputs.sha256: design.json $(RTL) $(BENCH_FILES) $(MECO_PATCHES) FORCE
+$(MECO_SRC)/inputs.sha256: design.json $(FROZEN_RTL) $(BENCH_FILES) $(MECO_PATCHES) FORCE
 	$(content_stamp)
 
 $(MECO_SRC)/copy.json: $(MECO_SRC)/inputs.sha256

@@ -1,6 +1,6 @@
 # The drop is fed at the crossings of the chip grid with the straps, as make chip-sources writes them.
 include = ["signoff/gsp.limits.toml", "signoff/chip_grid_sources.toml"]
-design = "design.json"
+design = "build/gsp/design.json"
 
 [files]
 synth = "build/gsp/synth/gsp.v"
@@ -37,7 +37,7 @@ gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_host_port.request", "u_regs.acknowledge", "u_regs.core_ready"]
-reason = "register port handshake levels, each through a two-flop gsp_sync. The request enters core_clk, and the acknowledge and the core reset state enter reg_clk"
+reason = "register port handshake levels, each through a two-flop gsp_sync. The request enters core_clk, and the acknowledge and the core reset state enter reg_clk. The two on the register side are also cleared at once by the core reset, so they are levels only while the core is out of reset, and the register side completes an access only then"
 
 [[crossing]]
 scheme = "qualified"
@@ -54,6 +54,12 @@ scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through gsp_reset_sync in the reset's own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.released"]
+modes = ["func"]
+reason = "the core reset also clears the register side's acknowledge and core-state synchronizers at once, so an acknowledge that a core reset cuts completes no access and reg_ack stays 0 while the core is in reset. Its release, on a core_clk edge, is not timed against reg_clk: the inputs of both synchronizers, the core's acknowledge and core_ready, are 0 while it is released, and core_ready rises a core cycle later, so either outcome of a release close to a reg_clk edge leaves them at 0"
 
 [[crossing]]
 scheme = "other"
