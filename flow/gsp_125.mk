@@ -91,7 +91,7 @@ g125-all: g125-design g125-flow g125-handoff
 # the project's own checks on the speed grade's final layout, with the bench at 8.0 ns for power, and
 # the reset, collision and queue checks on the patched RTL at 8.0 ns
 G125_OWN := own-scan own-xcheck own-gating own-utilization own-clocks own-clock-slew own-tm2 own-power \
-    own-power-split $(RTL_CHECKS)
+    own-power-split own-register-reset $(RTL_CHECKS)
 
 g125-own: $(ECO_DESIGN)
 	$(G125_MAKE) -k OWN_STAGE=final $(G125_OWN)

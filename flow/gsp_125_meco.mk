@@ -114,7 +114,7 @@ meco-layout: $(MECO_LAYOUT)/gsp.gds $(MECO_LAYOUT)/gsp.png
 # the project's own checks on the ECO's layout at 8.0 ns, with the chains of gsp_125, and the
 # reset, collision and queue checks on the patched RTL
 MECO_OWN := own-scan own-xcheck own-gating own-utilization own-clocks own-clock-slew own-tm2 own-power \
-    own-power-split $(RTL_CHECKS)
+    own-power-split own-register-reset $(RTL_CHECKS)
 
 .PHONY: meco-own meco-rtl-test
 meco-own: $(MECO_DESIGN)

@@ -104,7 +104,7 @@ compact-handoff: compact-handoff-views
 
 # the project's own checks on the compact's final layout, with the bench at 8.695 ns for power
 COMPACT_OWN := own-scan own-xcheck own-gating own-utilization own-clocks own-clock-slew own-tm2 own-power \
-    own-power-split
+    own-power-split own-register-reset
 
 .PHONY: compact-own compact-all compact-signoff-run compact-ci
 compact-own: $(COMPACT_DESIGN)

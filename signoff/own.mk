@@ -56,7 +56,7 @@ RTL_CHECKS := own-collision own-queue-checks own-reset
 RTL_CHECK_TESTS := own-test-collision own-test-queue-checks own-test-reset
 
 own: own-scan own-xcheck own-gating own-utilization own-clocks own-clock-slew own-tm2 own-power own-power-split \
-    own-flat-timing $(RTL_CHECKS)
+    own-flat-timing own-register-reset $(RTL_CHECKS)
 
 # scan shift
 own-scan:
@@ -205,10 +205,11 @@ own-queue-checks:
 # Four-state run of the RTL through a power-up reset and a mid-stream reset with the core clock
 # stopped, and a mid-stream reset with it running. The bench checks records, drive words and
 # register read-back against the model, and reads every clock gate enable and the copy gates of
-# the frame control, which the sign-off's bench may not name.
+# the frame control, which the sign-off's bench may not name. Its last test cuts register accesses
+# with core resets, and own-register-reset runs that test alone on the netlist.
 OWN_MODEL ?= model/gsp_ref_pkg.sv
-RESET_RUN = $(OWN_SIM) tools/gate_sim.sh $(1) gsp_reset_tb $(CELL_MODELS) $(2) $(OWN_MODEL) \
-    tb/gsp_reset_tb.sv $(BENCH_PLUSARGS)
+RESET_RUN = $(OWN_SIM) tools/gate_sim.sh $(4) $(1) gsp_reset_tb $(CELL_MODELS) $(2) $(OWN_MODEL) \
+    tb/gsp_reset_tb.sv $(BENCH_PLUSARGS) $(3)
 
 own-reset:
 	$(call own_run,reset,$(OWN_DIR)/reset.log,$(call RESET_RUN,$(OWN_DIR)/reset.log,$(RTL)))
@@ -217,6 +218,21 @@ own-reset:
 	        || echo "FAIL reset: no verdict in $(OWN_DIR)/reset.log"; exit 1; }
 	@grep -h '^reset:' $(OWN_DIR)/reset.log >$(OWN_DIR)/reset.txt
 	@cat $(OWN_DIR)/reset.txt
+
+# register accesses cut by a core reset, on the stage's netlist
+# The bench's register reset test alone, which places each reset from the port timing. GSP_NETLIST
+# leaves out the clock gate watch and the copy gates, which a flat netlist does not have.
+.PHONY: own-register-reset
+own-register-reset:
+	@mkdir -p $(OWN_DIR)
+	@test -f $(OWN_NETLIST) || { echo "FAIL reset: $(OWN_NETLIST) is missing"; exit 1; }
+	$(call own_run,reset,$(OWN_DIR)/register_reset.log, \
+	    $(call RESET_RUN,$(OWN_DIR)/register_reset.log,$(OWN_NETLIST),+test=register_reset,-d GSP_NETLIST))
+	@grep -q '^RESET PASS' $(OWN_DIR)/register_reset.log \
+	    || { grep -h '^FAIL' $(OWN_DIR)/register_reset.log \
+	        || echo "FAIL reset: no verdict in $(OWN_DIR)/register_reset.log"; exit 1; }
+	@grep -h '^reset:' $(OWN_DIR)/register_reset.log >$(OWN_DIR)/register_reset.txt
+	@cat $(OWN_DIR)/register_reset.txt
 
 # bad inputs
 # Each check must fail on its broken input, with a FAIL line of the rule that the break concerns.
@@ -253,8 +269,11 @@ own-test-queue-checks:
 	    $(MAKE) -s own-queue-checks OWN_DIR=$(BAD_DIR) RTL="$(call rtl_copy,$(BAD_DIR)/queue_rtl)" \
 	    QUEUE_RUNS=+test=workload)
 
-# the frame-start markers without their reset, on a patched copy of the RTL
+# the frame-start markers without their reset, on a patched copy of the RTL, and the register port
+# without its reset mend, which is the first patch of every configuration's copy
 MARKERS_DIR := $(BAD_DIR)/markers
+UNMENDED_DIR := $(BAD_DIR)/unmended
+REGISTER_MEND := eco/register_reset_rtl.patch
 
 own-test-reset:
 	@rm -rf $(MARKERS_DIR)
@@ -263,6 +282,12 @@ own-test-reset:
 	@patch -s -p1 -d $(MARKERS_DIR) <tests/cases/own/frame_markers_unreset.patch
 	$(call own_expect_fail,reset,$(BAD_DIR)/reset.log,^FAIL reset: .*u_frame.u_copy_s[2-6]_gate, \
 	    $(call RESET_RUN,$(BAD_DIR)/reset.log,$(call rtl_copy,$(MARKERS_DIR))))
+	@rm -rf $(UNMENDED_DIR)
+	@mkdir -p $(UNMENDED_DIR)/rtl
+	@cp $(RTL) $(UNMENDED_DIR)/rtl/
+	@patch -s -R -p1 -d $(UNMENDED_DIR) <$(REGISTER_MEND)
+	$(call own_expect_fail,register-reset,$(BAD_DIR)/register_reset.log,^FAIL reset: .*: reg_ack rose during the core reset, \
+	    $(call RESET_RUN,$(BAD_DIR)/register_reset.log,$(call rtl_copy,$(UNMENDED_DIR)),+test=register_reset))
 
 own-test: $(RTL_CHECK_TESTS)
 	@mkdir -p $(BAD_DIR)

@@ -23,10 +23,13 @@ module gsp_gate_watch (
 
 endmodule
 
+// a flat netlist has no clock gate modules to bind to
+`ifndef GSP_NETLIST
 bind gsp_clock_gate gsp_gate_watch u_watch (
   .clk    (clk),
   .enable (enable)
 );
+`endif
 
 module gsp_reset_tb;
   import gsp_ref_pkg::*;
@@ -118,10 +121,14 @@ module gsp_reset_tb;
     end
   end
 
+  // reg_stretch lengthens the next low phase, which shifts reg_clk against core_clk
+  realtime reg_stretch = 0.0;
+
   initial begin
     #5.3;
     forever begin
-      #(REG_PERIOD / 2) reg_clk = 1'b1;
+      #(REG_PERIOD / 2 + reg_stretch) reg_clk = 1'b1;
+      reg_stretch = 0.0;
       #(REG_PERIOD / 2) reg_clk = 1'b0;
     end
   end
@@ -215,15 +222,25 @@ module gsp_reset_tb;
   int window_open = 0;
   logic [COPIES-1:0] window_gates = '0;
   int marker_free_edges = 0;
+  int windows_closed = 0;
+  bit window_quiet = 1'b0;
   logic [COPIES-1:0] copy_enables;
+
+`ifdef GSP_NETLIST
+  localparam bit COPY_GATES = 1'b0;
+
+  assign copy_enables = '0;
+`else
+  localparam bit COPY_GATES = 1'b1;
 
   assign copy_enables = {dut.u_frame.u_copy_s6_gate.enable, dut.u_frame.u_copy_s5_gate.enable,
                          dut.u_frame.u_copy_s4_gate.enable, dut.u_frame.u_copy_s3_gate.enable,
                          dut.u_frame.u_copy_s2_gate.enable};
+`endif
 
   function automatic void close_window();
     string gates = "";
-    if (!after_first_reset || frame_start_since_reset)
+    if (!COPY_GATES || !after_first_reset || frame_start_since_reset)
       return;
     for (int stage = 2; stage < 2 + COPIES; stage++)
       if (window_gates[stage - 2])
@@ -231,9 +248,10 @@ module gsp_reset_tb;
     if (window_open > 0)
       fail($sformatf("after the core reset (%s) a copy gate was open or unknown in %0d of %0d core edges before the first frame start:%s",
                      reset_kind, window_open, window_edges, gates));
-    else
+    else if (!window_quiet)
       $display("reset: copy gates shut in the %0d core edges between the core reset (%s) and the first frame start",
                window_edges, reset_kind);
+    windows_closed++;
     marker_free_edges += window_edges;
     window_edges = 0;
     window_open = 0;
@@ -282,7 +300,7 @@ module gsp_reset_tb;
                      edges_since_release, rec_in_tready, tgt_tready, rec_out_tvalid, drv_valid));
 
     // copy gates before the first frame start
-    if (after_first_reset && core_rst_n && edges_since_release > 2 && !frame_start_since_reset) begin
+    if (COPY_GATES && after_first_reset && core_rst_n && edges_since_release > 2 && !frame_start_since_reset) begin
       window_edges++;
       if (copy_enables !== '0) begin
         window_open++;
@@ -484,9 +502,10 @@ module gsp_reset_tb;
   endtask
 
   // core resets
-  task automatic core_reset_begin(string kind);
+  task automatic core_reset_begin(string kind, bit quiet = 1'b0);
     close_window();
     reset_kind = kind;
+    window_quiet = quiet;
     core_rst_n = 1'b0;
     edges_since_release = 0;
     after_first_reset = 1'b1;
@@ -572,13 +591,240 @@ module gsp_reset_tb;
       running_clock_reset();
   endtask
 
+  // register accesses cut by a core reset
+  // Each trial places the reset from the port timing alone, so that it runs on a flat netlist too.
+  // On an idle port the request is taken at the second reg_clk edge after reg_req rises, and the
+  // fourth core edge after the first one that follows samples the register, writes it and raises
+  // the core's acknowledge. The phase is the time from that reg_clk edge to the first core edge. On
+  // the RTL both counts are checked against the port's request and the core's acknowledge.
+  localparam logic [15:0] ADDR_LAST_FRAME = 16'h0009;
+  localparam logic [31:0] ID_LAST_FRAME = 32'h4753_5003;
+  localparam int PHASES = 5;
+  localparam int ACK_LIMIT = 40;
+
+  realtime core_edge = 0.0;
+  realtime core_edge_before = 0.0;
+  realtime reg_edge = 0.0;
+
+  always @(posedge core_clk) begin
+    core_edge_before = core_edge;
+    core_edge = $realtime;
+  end
+
+  always @(posedge reg_clk)
+    reg_edge = $realtime;
+
+  // reg_ack while the core is in reset
+  bit trial_watch = 1'b0;
+  bit trial_acked_in_reset = 1'b0;
+  logic trial_ack_value;
+  realtime trial_ack_time = 0.0;
+
+  always @(reg_ack or core_rst_n)
+    if (trial_watch && core_rst_n === 1'b0 && reg_ack !== 1'b0 && !trial_acked_in_reset) begin
+      trial_acked_in_reset = 1'b1;
+      trial_ack_value = reg_ack;
+      trial_ack_time = $realtime;
+    end
+
+`ifndef GSP_NETLIST
+  realtime request_rise = 0.0;
+  realtime acknowledge_rise = 0.0;
+
+  always @(posedge dut.u_host_port.request)
+    request_rise = $realtime;
+
+  always @(posedge dut.u_regs.acknowledge)
+    acknowledge_rise = $realtime;
+`endif
+
+  int trials = 0;
+  int trials_failed = 0;
+  int trials_acked_in_reset = 0;
+  int trials_edge_between = 0;
+  string trial_cases = "";
+
+  task automatic reset_access(string name, bit write, logic [15:0] addr, logic [31:0] data, int cycles,
+                              int phase);
+    realtime period = core_edge - core_edge_before;
+    realtime offset = period * (2 * phase + 1) / (2 * PHASES);
+    realtime lead;
+    realtime taken = 0.0;
+    realtime sampled = 0.0;
+    realtime fall = 0.0;
+    realtime release_time = 0.0;
+    logic [31:0] rdata = '0;
+    logic [31:0] value;
+    bit acked = 1'b0;
+    int errors_before = errors;
+    string label = $sformatf("%s %s, reset %0d core cycle%s after sampling, phase %0d (%0.3f ns)", name,
+                             write ? "write" : "read", cycles, cycles == 1 ? "" : "s", phase, offset);
+
+    // idle port, then the phase
+    repeat (3)
+      @(posedge reg_clk);
+    lead = $realtime + 2 * REG_PERIOD + offset - core_edge;
+    lead = lead - period * $floor(lead / period);
+    reg_stretch = lead > 0.001 ? period - lead : 0.0;
+    @(posedge reg_clk);
+    #1.0;
+    reg_we = write;
+    reg_addr = addr;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    trial_acked_in_reset = 1'b0;
+    trial_watch = 1'b1;
+
+    fork
+      // host
+      begin
+        int edges = 0;
+        do begin
+          @(posedge reg_clk);
+          edges++;
+        end while (reg_ack !== 1'b1 && edges < ACK_LIMIT);
+        acked = reg_ack === 1'b1;
+        rdata = reg_rdata;
+        #1.0;
+        reg_req = 1'b0;
+        edges = 0;
+        do begin
+          @(posedge reg_clk);
+          edges++;
+        end while (reg_ack !== 1'b0 && edges < ACK_LIMIT);
+      end
+
+      // core reset
+      begin
+        @(posedge reg_clk);
+        taken = $realtime;
+        @(posedge core_clk);
+        if ($realtime - taken - offset > 0.01 || taken + offset - $realtime > 0.01)
+          fail($sformatf("bench: %s: first core edge %0.3f ns after the reg_clk edge that takes the request, expected %0.3f ns",
+                         label, $realtime - taken, offset));
+        repeat (4)
+          @(posedge core_clk);
+        sampled = $realtime;
+        repeat (cycles)
+          @(posedge core_clk);
+        #1.0;
+`ifndef GSP_NETLIST
+        if (request_rise != taken)
+          fail($sformatf("bench: %s: the port took the request at %0.3f ns, not at the counted reg_clk edge %0.3f ns",
+                         label, request_rise, taken));
+        if (acknowledge_rise != sampled)
+          fail($sformatf("bench: %s: the core acknowledged at %0.3f ns, not at the counted core edge %0.3f ns",
+                         label, acknowledge_rise, sampled));
+`endif
+        if (reg_edge > sampled)
+          trials_edge_between++;
+        fall = $realtime;
+        core_reset_begin(label, 1'b1);
+        ports_closed();
+        #(RESET_MIN - 0.2);
+        core_rst_n = 1'b1;
+        release_time = $realtime;
+      end
+    join
+    trial_watch = 1'b0;
+
+    // acknowledge after the reset
+    if (trial_acked_in_reset) begin
+      trials_acked_in_reset++;
+      fail($sformatf("%s: reg_ack %s during the core reset, %0.3f ns after it fell%s", label,
+                     trial_ack_value === 1'b1 ? "rose" : "went to x", trial_ack_time - fall,
+                     write ? "" : $sformatf(", with reg_rdata %h", rdata)));
+    end else if (!acked)
+      fail($sformatf("%s: no acknowledge in %0d reg_clk cycles", label, ACK_LIMIT));
+    if (reg_ack !== 1'b0)
+      fail($sformatf("%s: reg_ack is %b %0d reg_clk cycles after reg_req fell", label, reg_ack, ACK_LIMIT));
+
+    // value after the reset
+    if (write) begin
+      if (acked)
+        control = register_write(control, addr, data);
+      host_access(1'b0, addr, '0, value);
+      if (value !== register_read(control, addr))
+        fail($sformatf("%s: the write is lost, the register reads %h after the reset, expected %h", label,
+                       value, register_read(control, addr)));
+    end else begin
+      value = addr == ADDR_LAST_FRAME ? 32'd0 : register_read(control, addr);
+      if (acked && rdata !== value)
+        fail($sformatf("%s: the read returns %h, expected %h from after the reset", label, rdata, value));
+    end
+
+    trials++;
+    if (errors > errors_before)
+      trials_failed++;
+  endtask
+
+  // LAST_FRAME takes frame 1 with its count when frame 2's first beat is handed out
+  task automatic last_frame_setup(int cycles, int phase);
+    beat_t beat;
+    record_t rec;
+    logic [31:0] value;
+    for (int column = 0; column < 5; column++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        rec = random_record();
+        rec.a = 1'b1;
+        beat.rec[48 * lane +: 48] = rec;
+      end
+      beat.tgt = 16'(random32());
+      beat.last = column >= 3;
+      beat.user = column == 0 || column == 4;
+      beat_queue.push_back(beat);
+    end
+    wait_drained();
+    repeat (3)
+      @(posedge core_clk);
+    host_access(1'b0, ADDR_LAST_FRAME, '0, value);
+    if ($isunknown(value) || value[31:22] != 10'b0000_0001_00 || value[21:0] == '0)
+      fail($sformatf("bench: LAST_FRAME reads %h before the reset %0d core cycles after sampling, phase %0d, expected frame 1 with active records",
+                     value, cycles, phase));
+  endtask
+
+  task automatic register_reset();
+    logic [31:0] id;
+    bit last_frame;
+    ready_percent = 100;
+    host_access(1'b0, ADDR_ID, '0, id);
+    last_frame = id === ID_LAST_FRAME;
+    trial_cases = last_frame ? "WEIGHT read, STEP write and LAST_FRAME read" : "WEIGHT read and STEP write";
+    for (int phase = 0; phase < PHASES; phase++)
+      for (int cycles = 1; cycles <= 3; cycles++) begin
+        host_write(ADDR_WEIGHT, 32'h0000_005a);
+        host_check(ADDR_WEIGHT);
+        reset_access("WEIGHT", 1'b0, ADDR_WEIGHT, '0, cycles, phase);
+        reset_access("STEP", 1'b1, ADDR_STEP, 32'h2222_2222, cycles, phase);
+        if (last_frame) begin
+          last_frame_setup(cycles, phase);
+          reset_access("LAST_FRAME", 1'b0, ADDR_LAST_FRAME, '0, cycles, phase);
+        end
+      end
+    $display("reset: %0d register accesses cut by a %0.0f ns core reset (ID %h, %s, reset 1 to 3 core cycles after the edge that samples the register, %0d reg_clk phases, core period %0.3f ns), %0d with a reg_clk edge between that edge and the reset, %0d acknowledged during the reset, %0d failed",
+             trials, RESET_MIN, id, trial_cases, PHASES, core_edge - core_edge_before, trials_edge_between,
+             trials_acked_in_reset, trials_failed);
+  endtask
+
   initial begin
     #(400_000.0);
     fail("watchdog: run did not finish");
     $finish;
   end
 
+  string test = "all";
+
   initial begin
+    void'($value$plusargs("test=%s", test));
+    if (test != "all" && test != "register_reset")
+      fail($sformatf("bench: no test %s", test));
+`ifdef GSP_NETLIST
+    if (test != "register_reset")
+      fail("bench: the netlist build runs +test=register_reset alone");
+`endif
+    if (errors > 0)
+      $finish;
+
     // power-up
     // The core clock gives two edges before the first reset, so the reset synchronizer's output is
     // high and falls with the reset. From a two-state random start it can be low already, and with
@@ -596,21 +842,29 @@ module gsp_reset_tb;
 
     idle_after_reset();
     load_words();
-    checked_frames(96, 20, {8'(-6), 8'(-24), 8'd24, 8'd0}, 1'b0);
+    if (test == "all") begin
+      checked_frames(96, 20, {8'(-6), 8'(-24), 8'd24, 8'd0}, 1'b0);
 
-    // mid-stream resets, with the clock stopped and running
-    ready_percent = 70;
-    mid_stream_reset(1'b1);
-    idle_after_reset();
-    checked_frames(200, 90, {8'(-3), 8'(-40), 8'd37, 8'd5}, 1'b1);
-    mid_stream_reset(1'b0);
-    idle_after_reset();
-    checked_frames(17, 240, {8'(9), 8'(-11), 8'd61, 8'(-2)}, 1'b0);
-    ready_percent = 100;
+      // mid-stream resets, with the clock stopped and running
+      ready_percent = 70;
+      mid_stream_reset(1'b1);
+      idle_after_reset();
+      checked_frames(200, 90, {8'(-3), 8'(-40), 8'd37, 8'd5}, 1'b1);
+      mid_stream_reset(1'b0);
+      idle_after_reset();
+      checked_frames(17, 240, {8'(9), 8'(-11), 8'd61, 8'(-2)}, 1'b0);
+      ready_percent = 100;
+      repeat (20)
+        @(posedge core_clk);
+    end
+
+    register_reset();
     repeat (20)
       @(posedge core_clk);
+    close_window();
 
-    if (records_out + records_lost != beats_in || drives_out + drives_lost != beats_in || pixels_opened == 0)
+    if (records_out + records_lost != beats_in || drives_out + drives_lost != beats_in ||
+        (test == "all" && pixels_opened == 0))
       fail($sformatf("%0d beats in, %0d records and %0d drive words out, %0d and %0d lost in resets, %0d pixels opened",
                      beats_in, records_out, drives_out, records_lost, drives_lost, pixels_opened));
     if (gsp_reset_watch_pkg::unknown > 0)
@@ -618,9 +872,14 @@ module gsp_reset_tb;
                      gsp_reset_watch_pkg::samples));
     $display("reset: %0d beats in, %0d records and %0d drive words checked, %0d and %0d lost in resets, %0d pixels opened, %0d failures",
              beats_in, records_out, drives_out, records_lost, drives_lost, pixels_opened, errors);
+`ifdef GSP_NETLIST
+    $display("reset: %0d control output samples known after reset", control_samples - control_unknown);
+`else
     $display("reset: %0d clock gate enable samples and %0d control output samples known after reset",
              gsp_reset_watch_pkg::samples - gsp_reset_watch_pkg::unknown, control_samples - control_unknown);
-    $display("reset: %0d core edges between three core resets and their first frame starts", marker_free_edges);
+    $display("reset: %0d core edges between %0d core resets and their first frame start or the next reset",
+             marker_free_edges, windows_closed);
+`endif
     if (errors == 0)
       $display("RESET PASS");
     else
