@@ -195,9 +195,9 @@ value.
          beat of the restarted frame can be counted
    S3    The specification gave the count edge as two    minor     The count edge (the edge after the handshake), the  ``backpressure``, which places
          cycles and as one edge after the handshake,               read edge (the fifth edge, counting the first that  reads at the count and restart
-         and the read edge as the fourth edge while its            samples ``reg_req``) and the two-edge lag are each  edges, and ``make eco-bench-
-         breakdown named the third                                 stated once in the interface specification          test``, whose unit counts one edge
-                                                                                                                       early
+         and the read edge as the fourth edge while its            samples the port's request) and the two-edge lag    edges, and ``make eco-bench-
+         breakdown named the third                                 are each stated once in the interface               test``, whose unit counts one edge
+                                                                   specification                                       early
    S4    The count gate opened for every handed-out      minor     The count gate opens only for a beat with tuser or  ``make eco-proof``, which pairs
          beat, so a partial-load run clocks 30 flops to            an active record. The sample gate keeps             the gates, and the power runs of
          add 0, and the power limit is already missed              ``rec_out_tvalid``, so that ``rec_out_tready``      the ECO's layout (run 27)

@@ -61,11 +61,13 @@ pixels, beat for beat.
 Each accepted beat gives exactly one output record beat and one drive word, in
 order. The record beat carries the input beat's ``tlast`` and ``tuser``. The
 first output record beat of an accepted beat completes its handshake no
-earlier than nine core cycles after the acceptance, and exactly nine when
-``rec_out_tready`` and ``drv_ready`` stay 1. The drive word completes its
-handshake no earlier than five core cycles after the acceptance, and exactly
-five under the same condition. With both outputs ready the block
-accepts a beat every cycle, apart from one beat slot for each table access.
+earlier than nine core cycles after the acceptance, exactly nine when
+``rec_out_tready`` and ``drv_ready`` stay 1 and no table access's bubble is
+inserted while the beat waits in the input slice, and ten for a beat held back
+by a bubble. The drive word completes its handshake no earlier than five core
+cycles after the acceptance, and exactly five under the same condition. With
+both outputs ready the block accepts a beat every cycle, apart from one beat
+slot for each table access.
 
 The two outputs are independent streams. When either output stalls, the whole
 pipeline stops once that output's slice holds two words, so a stall on
@@ -85,10 +87,12 @@ Every access is a four-phase handshake on ``reg_clk``:
 4. The block lowers ``reg_ack``. The host must see ``reg_ack`` at 0 before it
    raises the next request.
 
-A register access takes about six ``reg_clk`` cycles from request to
-acknowledge when the port was idle, and a cycle more back to back for the
-reason given below. A table access takes the same plus the wait for its
-bubble, which is at most a few core cycles unless the outputs stall. Every
+At 115 MHz a register access takes 5 or 6 ``reg_clk`` cycles from request to
+acknowledge when the port was idle, depending on the phase of the two clocks,
+and 6 or 7 back to back for the reason given below. A table access takes two
+core cycles more for a waveform word and four for a model half, plus the wait
+for its bubble, which is at most a few core cycles unless the outputs stall.
+Without a wait both kinds take the 6 and 7 cycles of the table below. Every
 access, table writes included, is self-contained and has no side effect beyond
 its written value, so an access carried out twice leaves the same state.
 
@@ -123,11 +127,14 @@ them.
    ===========================  =================  =========================
 
 A register write takes effect at the fourth ``core_clk`` edge after the first
-``core_clk`` edge that samples ``reg_req`` at 1. That edge and the next carry
-the request through its synchronizer, the third copies address and data, the
-fourth decodes the access, and the fifth writes the register. A register read
-samples the register at the same fifth edge. Because the clocks are unrelated, the edge that first samples
-the request can move by one edge either way from one access to the next.
+``core_clk`` edge that samples the port's request, which rises at the
+``reg_clk`` edge at which the port accepts the request (the edge after
+``reg_req`` rises, or one later back to back). That core edge and the next
+carry the request through its synchronizer, the third copies address and
+data, the fourth decodes the access, and the fifth writes the register. A
+register read samples the register at the same fifth edge. Because the clocks
+are unrelated, the edge that first samples the request can move by one edge
+either way from one access to the next.
 
 Register map
 ------------
@@ -307,13 +314,17 @@ A core reset alone clears the pipeline, the output slices, the frame set, the
 staging registers, commit, the coordinates, FRAME_STATUS and LAST_FRAME. Beats
 accepted before it are lost, and the DMA must restart the frame. While
 ``core_rst_n`` is low and for two core cycles after it rises,
-``rec_in_tready``, ``tgt_tready``, ``rec_out_tvalid`` and ``drv_valid`` are 0.
-The register side takes no new request while it sees the core in reset.
-LAST_FRAME clears at the core edges of the reset, the last two of which come
-after ``core_rst_n`` rises, so a read never returns its value from before the
-reset. A request that was in progress when the core reset began is carried
-out after the reset ends and then acknowledged, so the host needs no retry. A
-read caught this way returns the register's value after the reset.
+``rec_in_tready``, ``tgt_tready``, ``rec_out_tvalid`` and ``drv_valid`` are 0,
+and with both sources valid the first beat is accepted at the fourth
+``core_clk`` edge after the rise, or at the fifth where the rise comes just
+before an edge. The register side takes no new request while it sees the core
+in reset. LAST_FRAME clears at the core edges of the reset, the last two of
+which come after ``core_rst_n`` rises, so a read never returns its value from
+before the reset. An access is in progress until ``reg_ack`` rises. One that
+was in progress when the core reset began is carried out after the reset ends
+and then acknowledged, and its ``reg_ack`` stays 0 while the core is in reset,
+so the host needs no retry. A read caught this way returns the register's
+value after the reset.
 
 A register-port reset alone lowers ``reg_ack`` at once and leaves the core
 running, FRAME_STATUS and LAST_FRAME included. An access that the core had not

@@ -41,9 +41,10 @@ Pixel coordinates
 -----------------
 
 The beat that carries ``rec_in_tuser`` is the first beat of a frame and has
-beat column 0 and line 0. A beat that follows a beat with ``rec_in_tlast`` has
-beat column 0 and the next line. Every other beat has the beat column of the
-previous beat plus one and its line. The beat column is 10 bits and the line
+beat column 0 and line 0, also after a beat with ``rec_in_tlast``. A beat that
+follows a beat with ``rec_in_tlast`` has beat column 0 and the next line.
+Every other beat has the beat column of the previous beat plus one and its
+line. The beat column is 10 bits and the line
 12 bits, both counting modulo their width. Both are 0 after a core reset, so
 the first beat after it has column 0 and line 0 with or without a frame start. The
 x coordinate of lane n's pixel is the beat column times four plus n (12 bits),
@@ -212,7 +213,9 @@ Every stage moves on one global advance signal, so the lanes stay in step.
    ====  ===============================================================
 
 The output handshake can complete at edge 9, so the record-in to record-out
-latency is 9 core cycles without backpressure, against the limit of 10.
+latency is exactly 9 core cycles without backpressure when no table access's
+bubble is inserted while the beat waits in the input slice, and 10 for a beat
+held back by a bubble, against the limit of 10.
 Throughput is four pixels every cycle, 460.03 Mpix/s at 8.695 ns, with no
 bubble at line or frame ends.
 
@@ -297,7 +300,8 @@ it one edge later. The pixel capture registers load only on advance, so a read
 during a stall disturbs no pixel. An issued access therefore acknowledges a
 fixed two core cycles after issue. When the synchronized request falls before
 the access is issued (a bubble can wait while the outputs stall), the core
-drops the access and the bubble passes on empty.
+drops the access. A bubble not yet inserted is withdrawn and costs no beat
+slot, and one already in the pipeline passes on empty.
 
 Frame status
 ------------
