@@ -783,7 +783,9 @@ The grid has Metal1 rails of 0.44 um along every row and vertical TopMetal1
 straps in VDD and VSS pairs, which run the full core height and are the block's
 supply pins. A strap is 4 um wide and the two straps of a pair stand 2 um
 apart (TM1.b asks 1.64 um). Rails reach the straps by stacked vias from Metal1
-to TopMetal1. Nothing is drawn on TopMetal2.
+to TopMetal1, ten cuts across the strap's width, and four in the 125 MHz speed
+grade and its metal-only ECO, for the reason in the speed grade's closure plan.
+Nothing is drawn on TopMetal2.
 
 The macros' supply pins are Metal4 stripes, which run east to west once the
 macros are upright. VDD! lies within 38.825 um of the pin edge, apart from
@@ -1100,9 +1102,18 @@ route against the measured classes.
                                                             31). At 75% each region is two rows taller
    spare pool (``spare_cells``)    off         on, from     later metal-only changes (Spare pool)
                                                release 1.4
-   TopMetal1 over the macros       off         on, from     a net that a metal-only change touches must
-   alone                                       release 1.4  hold no TopMetal1 wire (run 41), set by
-                                                            ``topmetal_over_macros_only``
+   via cuts across a strap         10          4, from      each strap pair's via stacks block every
+   (``strap_via_columns``)                     release 1.7  Metal2 and Metal4 track under the pair, and
+                                                            where a pair crosses the top edge of a queue
+                                                            region global routing left one edge a track
+                                                            over on each layer (run 52). Four cuts free
+                                                            about five tracks a layer under each strap
+   signal routing on TopMetal1     every-      none, from   a net that a metal-only change touches must
+   (``max_routing_layer``)         where       release 1.7  hold no TopMetal1 wire (run 41). Releases 1.4
+                                                            to 1.6 kept it over the macros alone, but the
+                                                            detailed router still hopped onto TopMetal1
+                                                            over a macro on a net of the read data
+                                                            register (run 52)
    ==============================  ==========  ===========  ==============================================
 
 Everything else is that of ``gsp``: the floorplan, the macro and pin placement
@@ -1557,8 +1568,9 @@ added its clock net to the Metal2 edge that global routing left over capacity,
 and a 20 um grid of places left four gap feet with no free place. The floorplan
 check measures the coverage on the placed DEF. The compact's queue regions
 keep its own fill of 80% or less with the pool in. TopMetal1 serves over the
-macros alone, as in ``gsp_125``, so that a later metal-only change can be
-routed below it.
+macros alone, as in ``gsp_125`` up to release 1.6. The detailed router can
+still hop onto TopMetal1 over a macro (run 52), so a later metal-only change on
+the compact must first find its touched nets free of TopMetal1 wire.
 
 Floorplan figures
 ^^^^^^^^^^^^^^^^^

@@ -8,6 +8,14 @@
 # the regions are one or two rows taller and keep more Metal2 free for the cells' pins.
 set queue_fill 0.75
 
+# power grid
+# Each strap pair's via stacks, ten cuts across each strap, block every Metal2 and Metal4 track
+# under the 10 um pair, half the vertical tracks of a gcell. Where a pair crosses the top edge of a
+# queue region, through which the entries' nets leave upwards, global routing left one edge a
+# track over its capacity on Metal2 and on Metal4 (run 52), which lower derates on either layer did
+# not clear. Four cuts across free about five tracks on each layer under every strap.
+set strap_via_columns 4
+
 # spare cells
 # The pool's mix, which the floorplan check compares with the table in spare_table. The clusters
 # cover every site outside the queue regions within spare_reach, not only the cells of the first
@@ -56,6 +64,9 @@ set spare_tie_loads 8
 set spare_queue_fill 0.75
 
 # routing
-# A metal-only change is routed below TopMetal1, which a net that it touches must not hold, so
-# TopMetal1 serves over the macros alone.
-set topmetal_over_macros_only 1
+# A metal-only change is routed below TopMetal1, which a net that it touches must not hold. With
+# TopMetal1 kept over the macros alone, the detailed router still hopped onto it over a macro for
+# nets that the global router had kept on Metal5, among them the input net of the read data
+# register's bit 16, which the LAST_FRAME change must reroute (run 52). No signal is routed on
+# TopMetal1, and the global route on Metal2 to Metal5 has no overflow.
+set max_routing_layer Metal5

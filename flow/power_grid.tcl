@@ -77,7 +77,11 @@ foreach centre $centres {
     add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -spacing $strap_spacing \
         -pitch $core_width -offset $offset -number_of_straps 1 -starts_with POWER
 }
-add_pdn_connect -grid core -layers [list Metal1 $strap_layer]
+set connect_options {}
+if {$strap_via_columns > 0} {
+    lappend connect_options -max_columns $strap_via_columns
+}
+add_pdn_connect -grid core -layers [list Metal1 $strap_layer] {*}$connect_options
 
 # macro grids
 define_pdn_grid -name sram -macro -cells [list $model_master $wave_master] -grid_over_boundary

@@ -75,6 +75,9 @@ set strap_layer TopMetal1
 set strap_width 4.0
 set strap_spacing 2.0
 set strap_pitch 80.0
+# Where it is set, the via stack from each rail up to a strap has at most this many cuts across,
+# which frees the Metal2 and Metal4 tracks under the rest of the strap (0 fills the strap's width).
+set strap_via_columns 0
 # depth of the VDD! stripes from a macro's pin edge
 set pin_band 38.825
 

@@ -77,8 +77,8 @@ set core_box [box $core]
 set die_box [box $die]
 
 # settings
-result settings [expr {$max_routing_layer eq $top_layer && $strap_layer eq $top_layer
-    && $top_layer eq "TopMetal1"}] "routing and supply layers end at $top_layer"
+result settings [expr {[lsearch -exact {Metal5 TopMetal1} $max_routing_layer] >= 0 && $strap_layer eq $top_layer
+    && $top_layer eq "TopMetal1"}] "routing layers end at $max_routing_layer and supply layers at $top_layer"
 result settings [expr {[llength [lsearch -all -inline -not -regexp $pin_layers {^Metal[2-5]$}]] == 0}] \
     "pin layers $pin_layers"
 result settings [expr {$core_chains == 7 && $reg_chain == 7 && $tree_fanout <= 8}] \
