@@ -4,243 +4,237 @@ start = "build/gsp/eco/gsp.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.2 adds FRAME_STATUS to the routed database of release 1.1, which keeps its ports, pins, outline, placed cells and clock tree. The cells removed are the old fan-in cone of the read data register, u_regs.core_rdata, which drives nothing once the cone of the patched RTL takes its place. The clock tree gains the 36 frame status flops, their two clock gates and the buffers between each gate and its flops, four under the count gate and one under the sample gate"
 except = [
-    # removed: the old read data cone (236 cells)
-    "_26558_",
-    "_26559_",
-    "_26560_",
-    "_26563_",
-    "_26566_",
-    "_26567_",
-    "_26576_",
-    "_26577_",
-    "_26580_",
-    "_26583_",
-    "_26584_",
-    "_26585_",
-    "_26586_",
-    "_26587_",
-    "_26588_",
-    "_26589_",
-    "_26590_",
-    "_26591_",
-    "_26592_",
-    "_26593_",
-    "_26594_",
-    "_26595_",
-    "_26596_",
-    "_26597_",
-    "_26598_",
-    "_26599_",
-    "_26600_",
-    "_26601_",
-    "_26602_",
-    "_26608_",
-    "_26609_",
-    "_26610_",
-    "_26611_",
-    "_26612_",
-    "_26618_",
-    "_26619_",
-    "_26622_",
-    "_26629_",
-    "_26630_",
-    "_26631_",
-    "_26632_",
-    "_26633_",
-    "_26634_",
-    "_26637_",
-    "_26640_",
-    "_26641_",
-    "_26642_",
-    "_26643_",
-    "_26644_",
-    "_26645_",
-    "_26648_",
-    "_26649_",
-    "_26650_",
-    "_26651_",
-    "_26652_",
-    "_26653_",
-    "_26654_",
-    "_26655_",
-    "_26656_",
-    "_26657_",
-    "_26658_",
-    "_26659_",
-    "_26660_",
-    "_26661_",
-    "_26662_",
-    "_26663_",
-    "_26664_",
-    "_26665_",
-    "_26666_",
-    "_26667_",
-    "_26668_",
-    "_26669_",
-    "_26670_",
-    "_26671_",
-    "_26672_",
-    "_26673_",
-    "_26674_",
-    "_26675_",
-    "_26676_",
-    "_26678_",
-    "_26679_",
-    "_26680_",
-    "_26681_",
-    "_26683_",
-    "_26684_",
-    "_26685_",
-    "_26686_",
-    "_26687_",
-    "_26688_",
-    "_26689_",
-    "_26690_",
-    "_26691_",
-    "_26692_",
-    "_26693_",
-    "_26694_",
-    "_26695_",
-    "_26698_",
-    "_26699_",
-    "_26700_",
-    "_26701_",
-    "_26702_",
-    "_26703_",
-    "_26704_",
-    "_26705_",
-    "_26706_",
-    "_26707_",
-    "_26708_",
-    "_26709_",
-    "_26710_",
-    "_26711_",
-    "_26712_",
-    "_26713_",
-    "_26714_",
-    "_26715_",
-    "_26716_",
-    "_26718_",
-    "_26719_",
-    "_26720_",
-    "_26723_",
-    "_26724_",
-    "_26725_",
-    "_26726_",
-    "_26727_",
-    "_26728_",
-    "_26729_",
-    "_26730_",
-    "_26731_",
-    "_26732_",
-    "_26733_",
-    "_26734_",
-    "_26735_",
-    "_26736_",
-    "_26737_",
-    "_26738_",
-    "_26739_",
-    "_26740_",
-    "_26741_",
-    "_26742_",
-    "_26743_",
-    "_26744_",
-    "_26745_",
-    "_26746_",
-    "_26747_",
-    "_26748_",
-    "_26749_",
-    "_26750_",
-    "_26751_",
-    "_26752_",
-    "_26753_",
-    "_26754_",
-    "_26755_",
-    "_26756_",
-    "_26757_",
-    "_26758_",
-    "_26759_",
-    "_26760_",
-    "_26761_",
-    "_26762_",
-    "_26763_",
-    "_26764_",
-    "_26765_",
-    "_26766_",
-    "_26767_",
-    "_26768_",
-    "_26769_",
-    "_26770_",
-    "_26771_",
-    "_26772_",
-    "_26773_",
-    "_26774_",
-    "_26775_",
-    "_26776_",
-    "_26777_",
-    "_26778_",
-    "_26779_",
-    "_26780_",
-    "_26781_",
-    "_26782_",
-    "_26783_",
-    "_26784_",
-    "_26785_",
-    "_26786_",
-    "_26787_",
-    "_26788_",
-    "_26789_",
-    "_26790_",
-    "_26791_",
-    "_26792_",
-    "_26793_",
-    "_26794_",
-    "_26795_",
-    "_26796_",
-    "_26797_",
-    "_26798_",
-    "_26799_",
-    "_26800_",
-    "_26801_",
-    "_26802_",
-    "_26803_",
-    "_26804_",
-    "fanout10098",
-    "rebuffer2190",
-    "rebuffer2711",
-    "rebuffer3986",
-    "rebuffer3987",
-    "rebuffer3988",
-    "rebuffer3989",
-    "rebuffer3990",
-    "rebuffer3991",
-    "rebuffer4080",
-    "rebuffer4081",
-    "rebuffer4262",
-    "rebuffer4263",
-    "rebuffer4264",
-    "rebuffer4265",
-    "rebuffer4266",
-    "rebuffer4267",
-    "rebuffer4268",
-    "rebuffer4269",
-    "rebuffer6507",
-    "rebuffer6508",
-    "rebuffer6650",
-    "rebuffer8984",
-    "rebuffer8985",
-    "rebuffer8986",
-    "rebuffer8987",
-    "rebuffer8988",
-    "rebuffer8989",
-    "rebuffer9014",
-    "rebuffer9015",
-    "rebuffer9016",
-    "rebuffer9017",
-    "rebuffer9018",
-    "rebuffer9019",
-    "rebuffer9106",
-    "remap9665",
+    # removed: the old read data cone (230 cells)
+    "_26816_",
+    "_26817_",
+    "_26818_",
+    "_26821_",
+    "_26822_",
+    "_26823_",
+    "_26825_",
+    "_26836_",
+    "_26837_",
+    "_26839_",
+    "_26841_",
+    "_26842_",
+    "_26845_",
+    "_26848_",
+    "_26849_",
+    "_26850_",
+    "_26851_",
+    "_26852_",
+    "_26853_",
+    "_26854_",
+    "_26855_",
+    "_26858_",
+    "_26861_",
+    "_26862_",
+    "_26863_",
+    "_26866_",
+    "_26867_",
+    "_26868_",
+    "_26869_",
+    "_26870_",
+    "_26871_",
+    "_26872_",
+    "_26873_",
+    "_26874_",
+    "_26875_",
+    "_26876_",
+    "_26877_",
+    "_26882_",
+    "_26883_",
+    "_26886_",
+    "_26887_",
+    "_26888_",
+    "_26889_",
+    "_26890_",
+    "_26891_",
+    "_26895_",
+    "_26896_",
+    "_26897_",
+    "_26900_",
+    "_26901_",
+    "_26902_",
+    "_26903_",
+    "_26904_",
+    "_26905_",
+    "_26906_",
+    "_26907_",
+    "_26908_",
+    "_26909_",
+    "_26910_",
+    "_26911_",
+    "_26912_",
+    "_26913_",
+    "_26914_",
+    "_26915_",
+    "_26916_",
+    "_26917_",
+    "_26918_",
+    "_26921_",
+    "_26922_",
+    "_26923_",
+    "_26924_",
+    "_26925_",
+    "_26926_",
+    "_26927_",
+    "_26928_",
+    "_26929_",
+    "_26930_",
+    "_26931_",
+    "_26933_",
+    "_26934_",
+    "_26935_",
+    "_26936_",
+    "_26937_",
+    "_26940_",
+    "_26941_",
+    "_26943_",
+    "_26944_",
+    "_26945_",
+    "_26946_",
+    "_26947_",
+    "_26948_",
+    "_26949_",
+    "_26950_",
+    "_26951_",
+    "_26952_",
+    "_26954_",
+    "_26955_",
+    "_26956_",
+    "_26957_",
+    "_26958_",
+    "_26959_",
+    "_26960_",
+    "_26961_",
+    "_26962_",
+    "_26963_",
+    "_26964_",
+    "_26965_",
+    "_26966_",
+    "_26967_",
+    "_26968_",
+    "_26969_",
+    "_26970_",
+    "_26971_",
+    "_26972_",
+    "_26973_",
+    "_26974_",
+    "_26975_",
+    "_26977_",
+    "_26978_",
+    "_26979_",
+    "_26980_",
+    "_26981_",
+    "_26982_",
+    "_26983_",
+    "_26984_",
+    "_26985_",
+    "_26986_",
+    "_26987_",
+    "_26988_",
+    "_26989_",
+    "_26990_",
+    "_26991_",
+    "_26992_",
+    "_26993_",
+    "_26994_",
+    "_26995_",
+    "_26996_",
+    "_26997_",
+    "_26998_",
+    "_26999_",
+    "_27000_",
+    "_27001_",
+    "_27002_",
+    "_27003_",
+    "_27004_",
+    "_27005_",
+    "_27006_",
+    "_27007_",
+    "_27008_",
+    "_27009_",
+    "_27010_",
+    "_27011_",
+    "_27012_",
+    "_27013_",
+    "_27014_",
+    "_27015_",
+    "_27016_",
+    "_27017_",
+    "_27018_",
+    "_27019_",
+    "_27020_",
+    "_27021_",
+    "_27022_",
+    "_27023_",
+    "_27024_",
+    "_27025_",
+    "_27026_",
+    "_27027_",
+    "_27028_",
+    "_27029_",
+    "_27030_",
+    "_27031_",
+    "_27032_",
+    "_27033_",
+    "_27034_",
+    "_27035_",
+    "_27036_",
+    "_27037_",
+    "_27038_",
+    "_27039_",
+    "_27040_",
+    "_27041_",
+    "_27042_",
+    "_27043_",
+    "_27044_",
+    "_27045_",
+    "_27046_",
+    "_27047_",
+    "_27048_",
+    "_27049_",
+    "_27050_",
+    "fanout10217",
+    "fanout11426",
+    "rebuffer3931",
+    "rebuffer3932",
+    "rebuffer3933",
+    "rebuffer3934",
+    "rebuffer3994",
+    "rebuffer3995",
+    "rebuffer3996",
+    "rebuffer3997",
+    "rebuffer3998",
+    "rebuffer3999",
+    "rebuffer4000",
+    "rebuffer4001",
+    "rebuffer4002",
+    "rebuffer4003",
+    "rebuffer4004",
+    "rebuffer4005",
+    "rebuffer4006",
+    "rebuffer4007",
+    "rebuffer4008",
+    "rebuffer4085",
+    "rebuffer4165",
+    "rebuffer4166",
+    "rebuffer4167",
+    "rebuffer4168",
+    "rebuffer4169",
+    "rebuffer4170",
+    "rebuffer4171",
+    "rebuffer4295",
+    "rebuffer4296",
+    "rebuffer4297",
+    "rebuffer8133",
+    "rebuffer8134",
+    "rebuffer8135",
+    "rebuffer8136",
+    "rebuffer8243",
+    "rebuffer8245",
+    "rebuffer8330",
     # added to the clock tree (43 cells)
     "eco_clock_12",
     "eco_clock_13",
