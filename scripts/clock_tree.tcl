@@ -18,6 +18,8 @@ if {$spef eq ""} {
 
 set repeater_masters {sg13g2_buf_* sg13g2_inv_*}
 set gate_masters {sg13g2_slgcp_* sg13g2_lgcp_*}
+# an antenna diode that the router's repair puts on a clock net only loads it
+set diode_masters {sg13g2_antennanp}
 set listed 5
 
 proc matches {name patterns} {
@@ -34,7 +36,7 @@ proc matches {name patterns} {
 # pass the clock on without one. Each tree output keeps the output above it and the edge that it
 # carries, so that the last point two sinks share can be found for CRPR.
 proc network {port} {
-    global repeater_masters gate_masters
+    global repeater_masters gate_masters diode_masters
     set sinks {}
     set gates {}
     set root [get_nets -of_objects [get_ports $port]]
@@ -52,6 +54,9 @@ proc network {port} {
             }
             set cell [get_cells -of_objects $pin]
             set master [get_property $cell ref_name]
+            if {[matches $master $diode_masters]} {
+                continue
+            }
             if {$net eq $root} {
                 lappend root_loads $master
             }

@@ -106,6 +106,8 @@ set macro_mw [expr {1000.0 * $watts(Macro)}]
 # with the gates, and the switching of its output net with the gated tree that it drives.
 set repeater_masters {sg13g2_buf_* sg13g2_inv_*}
 set gate_masters {sg13g2_slgcp_* sg13g2_lgcp_*}
+# an antenna diode that the router's repair puts on a clock net only loads it
+set diode_masters {sg13g2_antennanp}
 
 proc matches {name patterns} {
     foreach pattern $patterns {
@@ -137,6 +139,9 @@ foreach clock [all_clocks] {
                 set next $part
                 set part_mw($part) [expr {$part_mw($part) + 1000.0 * ($internal + $switching + $leakage)}]
                 incr part_cells($part)
+            } elseif {[matches $master $diode_masters]} {
+                set part_mw($part) [expr {$part_mw($part) + 1000.0 * ($internal + $switching + $leakage)}]
+                continue
             } elseif {[matches $master $gate_masters]} {
                 set next gated
                 set part_mw(gates) [expr {$part_mw(gates) + 1000.0 * ($internal + $leakage)}]

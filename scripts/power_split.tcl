@@ -63,6 +63,9 @@ proc clock_walk {net label} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         set name [$inst getName]
+        if {[regexp {antenna} $master]} {
+            continue
+        }
         if {[is_register $master]} {
             if {$label eq "always_on"} {
                 lappend owners [expr {[string match RM_IHPSG13* $master] ? "macros" : "registers"}]

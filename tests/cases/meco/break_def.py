@@ -2,7 +2,8 @@ import re
 import sys
 
 # Broken DEFs for the metal-only ECO's checks.
-#   topmetal INPUT OUTPUT       the first upright TopMetal1 segment of a regular net moved one pitch
+#   topmetal INPUT OUTPUT       the first upright TopMetal1 segment of a regular net moved one pitch,
+#                               or of a strap where no regular net has one
 #   touched INPUT OUTPUT        the first Metal3 wire of a held signal net moved one track
 #   blocked INPUT NETS OUTPUT   Metal2 and Metal3 plates of a held net over the first changed net's cells
 #   unlisted INPUT NETS OUTPUT  a pin taken off the first net outside NETS with three pins or more
@@ -37,7 +38,17 @@ def topmetal(lines):
             lines[index] = f"{match.group(1)}{moved}{match.group(3)}"
             print(f"broken: line {index + 1} moved to x = {moved}")
             return lines
-    fail("no upright TopMetal1 segment in NETS")
+    start, end = section(lines, "SPECIALNETS")
+    pattern = re.compile(r"^(\s*(?:\+ ROUTED|NEW) TopMetal1 \d+ \+ SHAPE STRIPE \( )(\d+)( \d+ \) \( )(\d+)( \d+ \).*)$",
+                         re.S)
+    for index in range(start, end):
+        match = pattern.match(lines[index])
+        if match and match.group(2) == match.group(4):
+            moved = int(match.group(2)) + TOPMETAL1_PITCH
+            lines[index] = f"{match.group(1)}{moved}{match.group(3)}{moved}{match.group(5)}"
+            print(f"broken: strap line {index + 1} moved to x = {moved}")
+            return lines
+    fail("no upright TopMetal1 segment in NETS or SPECIALNETS")
 
 
 def touched(lines):
