@@ -396,8 +396,8 @@ Each reset must stay low for at least 160 ns (four ``reg_clk`` periods). For
 sees the request fall within three core cycles, an access issued before that
 acknowledges two cycles after issue, and the acknowledge falls one cycle after
 the core sees the request low, which is at most 78 ns in all. For
-``core_rst_n`` it lets the register side see the core reset through its
-synchronizer.
+``core_rst_n`` the register side needs no length of its own, because the core
+reset clears its acknowledge and core-state synchronizers at once.
 
 All programmable state lives in the core domain. The register port is bridged
 by a four-phase level handshake: a request level from ``reg_clk`` and an
@@ -409,7 +409,13 @@ the register side accepts a request. Each side returns to idle only after it
 sees the other side idle. The core copies address and data into its own
 unreset registers when it takes the request. The core reset state crosses to
 ``reg_clk`` through a synchronizer, and the register side takes no new request
-while it shows the core in reset. There are no other crossings.
+while it shows the core in reset. The core reset also clears the register
+side's acknowledge and core-state synchronizers at once, and the register side
+completes an access only with the core out of reset. An access that a core
+reset cuts therefore keeps its request up and is carried out after the reset,
+and ``reg_ack`` stays 0 meanwhile. Both synchronizers' inputs are 0 when the
+core reset is released, so that release needs no timing against ``reg_clk``.
+There are no other crossings.
 
 Clock gating
 ------------
