@@ -726,7 +726,8 @@ any of these:
    pins          every pin is on the edge and layer of the pin order, in its
                  order along the edge, and each drive pin is over its channel
    layers        no pin, supply wire or track lies above TopMetal1, and the
-                 settings end routing and supplies at TopMetal1
+                 settings end routing at Metal5 or TopMetal1 and supplies
+                 at TopMetal1
    supplies      every Metal4 stripe of every macro supply pin has a via of its
                  own net (24 pins)
    scan          every flop is a scan flop
@@ -1116,10 +1117,10 @@ route against the measured classes.
                                                             about five tracks a layer under each strap
    signal routing on TopMetal1     every-      none, from   a net that a metal-only change touches must
    (``max_routing_layer``)         where       release 1.7  hold no TopMetal1 wire (run 41). Releases 1.4
-                                                            to 1.6 kept it over the macros alone, but the
-                                                            detailed router still hopped onto TopMetal1
-                                                            over a macro on a net of the read data
-                                                            register (run 52)
+                                                            to 1.6 kept it over the macros alone in global
+                                                            routing, but the detailed router still hopped
+                                                            onto TopMetal1 over a macro on a net of the
+                                                            read data register (run 52)
    ==============================  ==========  ===========  ==============================================
 
 Everything else is that of ``gsp``: the floorplan, the macro and pin placement
@@ -1352,8 +1353,8 @@ as follows.
    ``gsp_125``, in which every unchanged net is special wiring and the changed
    nets are limited to Metal2 to Metal5. Their wiring is spliced into the
    patched DEF. A plain incremental route would move neighbouring nets and
-   could lift wires to TopMetal1, where signal nets already run over the
-   macros (review case M1). Before it writes the database, the stage compares
+   could lift wires to TopMetal1, on which no signal of ``gsp_125`` runs
+   (review case M1). Before it writes the database, the stage compares
    the TopVia1 and TopMetal1 shapes with those of ``gsp_125`` and stops on any
    difference.
 7. Antenna violations are fixed by changing layers within Metal2 to Metal5,
@@ -1573,10 +1574,11 @@ cluster are tried every 10 sites (4.80 um) along x instead of every 41. With
 added its clock net to the Metal2 edge that global routing left over capacity,
 and a 20 um grid of places left four gap feet with no free place. The floorplan
 check measures the coverage on the placed DEF. The compact's queue regions
-keep its own fill of 80% or less with the pool in. TopMetal1 serves over the
-macros alone, as in ``gsp_125`` up to release 1.6. The detailed router can
-still hop onto TopMetal1 over a macro (run 52), so a later metal-only change on
-the compact must first find its touched nets free of TopMetal1 wire.
+keep its own fill of 80% or less with the pool in. Global routing keeps
+TopMetal1 over the macros alone, as it did in ``gsp_125`` up to release 1.6,
+but the detailed router also puts signal wire on it elsewhere (119 nets and
+14,023 um of TopMetal1 in run 52), so a later metal-only change on the compact
+must first find its nets free of TopMetal1 wire.
 
 Floorplan figures
 ^^^^^^^^^^^^^^^^^

@@ -107,8 +107,10 @@ equal:
 ``runs/speed-grade-mend.png`` shows the final layout of ``gsp_125``. The
 other configurations keep ten cuts and TopMetal1 as before, and a second
 ``make`` after the setting was added gave their final DEFs again byte for
-byte. The compact keeps TopMetal1 over the macros alone, so the detailed router
-can put a net there that a later metal-only change touches.
+byte. The compact keeps TopMetal1 over the macros alone in global routing, and
+its detailed route holds 14,023 um of signal wire on TopMetal1 on 119 nets, so
+a later metal-only change on it must first find its nets free of TopMetal1
+wire.
 
 Sign-off
 --------
