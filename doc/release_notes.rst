@@ -4,7 +4,9 @@ Release notes
 TINIAN-GSP, the ghost-state predictor of an e-paper display controller, is one
 flat hard macro in IHP SG13G2 with four lanes and eight SRAM macros. It is
 delivered in five configurations, each added by a release and kept by every
-release after it:
+release after it. Release 1.7 lays out ``gsp``, ``gsp_125`` and
+``gsp_compact`` afresh and makes the two ECOs again on them, since every
+configuration takes the register port's reset mend:
 
 .. table::
 
@@ -24,12 +26,223 @@ folder::
    git checkout COMMIT && make signoff
 
 ``make signoff`` rebuilds every result of the release and runs the whole
-sign-off and the project's own checks. In releases 1.0 to 1.5 it ended with an
+sign-off and the project's own checks. In every release it ended with an
 error, because the project's own power check fails, while the sign-off command,
 which judges only its own checks, gave SIGNOFF PASS.
 
 An item that a later release closed names that release, and every item that no
-run has closed is listed again under release 1.6, the newest.
+run has closed is listed again under release 1.7, the newest.
+
+Release 1.7
+-----------
+
+Release 1.7 is commit 06e556f, rebuilt with ``git checkout 06e556f && make
+signoff``. Its release run, run 53, is ``make signoff`` on a clean clone of
+that commit, which took 2 hours 4 minutes and gave SIGNOFF PASS for all five
+configurations, each with ``record`` passing against the figures of run 52,
+and the own checks failing only on the rows of ``signoff/pending``. ``signoff run --release`` of ``gsp_compact`` on the same layout gave SIGNOFF
+PASS in 7 minutes 46 seconds, and ``make ci`` on a clean clone took 14 minutes
+46 seconds, beside run 53.
+
+The commits after it change documents, records and the pending list's text
+alone: the integration notes' figures of the new layouts and the
+specification's sentences on the register port were written while run 53 ran,
+and ``make ci`` passed again on the newest commit.
+
+Release 1.7 mends the register port. A core reset that began after the core
+had acknowledged an access, but before ``reg_ack`` rose, left the register
+side's synchronized acknowledge behind it. ``reg_ack`` then rose during the
+reset with the read data from before it, and a write acknowledged this way was
+lost, since the reset cleared the register and the host had lowered its
+request. The mend, ``eco/register_reset_rtl.patch``, clears the register
+side's acknowledge and core-state synchronizers at once with the core reset
+and completes an access only with the core out of reset, so the request stays
+up and the core carries the access out after the reset. The frozen RTL and the
+earlier patches stay as they are. make writes a copy of the RTL of release 1.1
+with the mend for ``gsp``, and the frame status and LAST_FRAME copies apply it
+first. The sign-off files of all five configurations list the core reset's
+release into the two register-side synchronizers as a reset crossing, 92
+crossings in all.
+
+The reset run of the own checks has a new test, which cuts a WEIGHT read, a
+STEP write and, where ID is 0x47535003, a LAST_FRAME read with a 160 ns core
+reset 1, 2 and 3 core cycles after the edge that samples the register, at 5
+phases between the clocks, at 115 MHz and at 8.0 ns. It fails on the earlier
+RTL (18 of 30 accesses acknowledged during the reset at 115 MHz, 30 of 30 at
+8.0 ns) and passes on the mended RTL of the three functions. ``make
+own-register-reset`` runs it on each final netlist, and the reset run's bad
+inputs add the configuration's RTL with the mend taken out. Accesses that no
+reset touches keep their timing.
+
+With the mend every configuration was laid out again (run 52). ``gsp`` and
+``gsp_compact`` are laid out afresh with their earlier settings, and
+``gsp_eco`` and ``gsp_125_meco`` are their ECOs made again on the new
+``gsp`` and ``gsp_125``. The new ``gsp_125`` changes two settings:
+
+- The via stacks from the rails to the straps have four cuts across the strap
+  in place of ten. Global routing had left two edges a track over their
+  capacity at the top of two queue regions, under strap pairs whose stacks
+  block every Metal2 and Metal4 track beneath them, and lower derates or
+  another queue fill did not clear them.
+- No signal is routed on TopMetal1. With TopMetal1 over the macros alone, the
+  detailed router had hopped onto it over a macro on the input net of the read
+  data register's bit 16, which the LAST_FRAME change reroutes below
+  TopMetal1, so the metal-only ECO could not keep TopMetal1 as it was.
+
+The router's antenna repair then put a diode on the speed grade's
+``core_clk`` root net, and the own checks' clock walks pass over the kit's
+antenna diode as a load. The interface and the specification are corrected in
+six places: the edge from which a register access is counted, the register and
+table access times, the latency beside a table access's bubble, the line of a
+frame start after a line end, the first beat after a core reset and a table
+access dropped before its bubble.
+
+Closed:
+
+- the register port's acknowledge during a core reset, in all five
+  configurations, with the reset run's test on the RTL and on every final
+  netlist and its bad input on the unmended RTL
+- the six places where the interface and the specification were wrong or
+  silent about the block
+
+Open, listed in ``signoff/pending``, with the figures of run 53:
+
+- partial-load power, 45.8% of full load against 40% on ``gsp`` (12.79 of
+  27.91 mW) and ``gsp_eco`` (12.88 of 28.14 mW), 46.1% on ``gsp_125`` (13.79
+  of 29.88 mW at 8.0 ns) and ``gsp_125_meco`` (13.81 of 29.94 mW) and 46.6%
+  on ``gsp_compact`` (13.62 of 29.23 mW). Four attempts have missed it: the
+  gated record buffer of the plan, the five RTL changes of run 10, the record
+  queue of runs 16 and 17, and the write groups of run 21. By the power split
+  of the specification's section Power, one write of a record into its entry,
+  the entry's clock, the output multiplexer and the port buffers draw 3.38 mW
+  of idle and streaming power, so the limit leaves 1.45 mW for the always-on
+  clock tree, the write fan-out, the pointers and every other part, which draw
+  4.10 mW.
+- three of the 34 seeded bench runs of ``gsp_125`` at 8.0 ns (``make
+  g125-phases``), which fail as in release 1.6: ``settings`` at seed 2 and
+  ``backpressure`` at seed 4 wait for a register edge more than 0.5 ns from
+  every core edge, which never comes at their phases, and ``backpressure`` at
+  seed 6 stops on the bench's own precondition for its FRAME_STATUS write
+  check. The bench of release 1.2 is locked with the speed grade's function,
+  and the 34 runs of the LAST_FRAME bench pass (``make meco-phases``).
+- the queue checks of ``gsp_125`` at 8.0 ns, which count no violation in twelve
+  runs, but ``backpressure`` at seed 1 stops on the same precondition of the
+  locked bench. They pass on ``gsp_125_meco``.
+
+Also open, not in the pending list:
+
+- The speed grade's LEF equals that of ``gsp_eco`` in every line but comments
+  and the pins' antenna figures, which follow each layout's own wiring, and the
+  chip's antenna check needs the speed grade's own (review case T2).
+
+Not checked, or checked only in part, with the release that first listed each:
+
+- The power figures are taken at the typical corner and rest on the bench's
+  own activity. They are estimates until the chip's real traffic is known, and
+  they move by a few tenths of a mW between placements of the same logic (1.0,
+  1.1).
+- The static drop is fed at ideal points on TopMetal1 under the assumed chip
+  grid, so the TopVia2 arrays and the chip grid's own resistance are not
+  counted (1.0).
+- The DRC deck ran without the density rules, and the SRAMs are checked only
+  at their edges (1.0).
+- The race of a reset close to a table-write edge (review cases R8 and D2)
+  cannot show in simulation, because the SRAM model has no timing checks. The
+  wrapper's structure is its check (1.0).
+- The same-edge meetings of a frame start and a register write are aimed at
+  from the ports. The RTL probe that confirms them (``make own-collision``)
+  reads internal signals, and the queue checks read the queue's internal nets.
+  The probe, the queue checks and the reset run go on the RTL at 8.695 ns, and
+  for the speed grade at 8.0 ns with the register clock 4.8 ns after a core
+  edge (seed 1) alone. No meeting is placed with the register edge within
+  0.5 ns of a core edge at either period (1.0, 1.1, 1.3, 1.4).
+- The bench places FRAME_STATUS and LAST_FRAME reads at the edges that count a
+  beat and restart the count in the ``backpressure`` run alone. The proofs
+  cover the counter unit alone, not its wiring to the record bits or the read
+  multiplexer, which the bench covers (1.2, 1.4).
+- Within five register clock periods (200 ns) of a reset edge, a
+  FRAME_STATUS or LAST_FRAME read is matched against any value from its request
+  to its acknowledge, so the reset runs check the value after a reset less
+  tightly. The list of release 1.3 left this out, but the benches of both
+  patches still match such reads this way (1.2).
+- The metal-only ECO's change is written against the layout's nets and mapped
+  onto spare masters. Its registers are checked against the cones of the
+  patched synthesis, and equivalence with the patched synthesis is the
+  sign-off's proof of its function. A spare whose pin the base's wiring shuts
+  in is passed over after the router stops on it (1.4).
+- The flow times port paths against the reference register with about 0.19 ns
+  of setup and 0.09 ns of hold pessimism that sign-off removes (review case
+  T5), so its own slack on the joined ready paths is the lower of the two
+  (1.3).
+- Flat timing across a hierarchy does not apply, since the block is one level
+  (1.0).
+- Both SPEF views come from the PDK's single extraction model, so the corners
+  differ only in their Liberty, and the timing views leave out the bounds
+  between the two clocks, which the integration notes tell the chip to apply
+  (1.0).
+- The hand-off constraint check allows 2 ps between the slacks of the router's
+  session and those of the plain timer, which differ by 1.0 ps on the
+  compact's reset ports in the shift mode at the fast corner. A copy looser
+  than sign-off by less than 2 ps would pass (1.5).
+- The four-state run finds LAST_FRAME's flops by their RTL net names. A
+  netlist that renames them fails it, as its bad input shows, rather than
+  being watched by another route (1.5).
+- The memory test runs on the macros' simulation model, which has no timing
+  checks, and its faults are forced inside that model on the read data,
+  address selection and bit-mask selection alone, held from the start of the
+  run. Transition and coupling faults are not injected (1.6).
+- The memory test's bad inputs on the read data and mask and on address bit 3
+  march 32 words, and its CI march 64, so they reach the low five and six bits
+  of the register port's word address. The top address bit's bad input marches
+  the whole waveform table, and address bits 4 to 7 are reached by the whole
+  march alone, with no fault injected on them (1.6).
+- The memory test's checkerboard alternates over the macros' logical map,
+  since the cells' physical order is not known to the block. One phase
+  between the clocks was run, through which the access period drifts over
+  every phase, and its stall case holds ``drv_ready`` alone with six beats in
+  flight (1.6).
+- The reset run's register test places each core reset 1 ns after one of the
+  1st to 3rd core edges after the edge that samples the register. Resets
+  later in the access, where the register side has already seen the
+  acknowledge but ``reg_ack`` has not risen, were run only in a probe outside
+  the project (1 to 12 core cycles, 8 phases, no access acknowledged during a
+  reset). Table accesses, COMMIT, back-to-back requests, a register-port reset
+  at the same time and a reset with the core clock stopped are not cut by the
+  test (1.7).
+- On a netlist the test takes the edges at which the port takes a request and
+  the core samples it from the counts that it checks on the RTL. The
+  simulations run without timing, so the release of the core reset at the
+  register side's synchronizers, which no timing check covers and the
+  sign-off's crossing check does not judge, is shown safe only by its
+  argument: both synchronizers' inputs are 0 while it is released (1.7).
+- A core reset that begins within the register side's clock-to-output and
+  reset-to-output times of the ``reg_clk`` edge at which ``reg_ack`` rises can
+  let ``reg_ack`` rise at the edge at which the reset begins. The access was
+  then acknowledged by the core before the reset (1.7).
+- The compact keeps TopMetal1 over the macros in global routing alone: its
+  detailed route holds 14,023 um of signal wire on TopMetal1 on 119 nets, over
+  the macros and beside them. A metal-only change on the compact must first
+  find its nets free of TopMetal1 wire, as run 52 showed on the speed grade
+  (1.7).
+- The register access times, the ten-cycle latency beside a bubble, the first
+  beat after a core reset and the withdrawn bubble that the interface and the
+  specification now give come from simulations outside the project's targets,
+  at 8.695 ns, and the register access times were not measured at 125 MHz
+  (1.7).
+
+Targets added:
+
+.. table::
+
+   ============================  =============================================
+   target                        what it does
+   ============================  =============================================
+   ``make gsp-src``              the copy of the RTL of release 1.1 with the
+                                 reset mend, which ``gsp`` builds from
+   ``make own-register-reset``   the reset run's register test on the stage's
+                                 netlist, part of ``make own`` of every
+                                 configuration
+   ============================  =============================================
 
 Release 1.6
 -----------

@@ -62,6 +62,9 @@ standard cells without filler, in um2.
    49   release-1.5       make signoff, clean clone   +0.728   0      +0.097   0         0      583,244
    50   memory-test       memory test, RTL, netlist   \-       \-     \-       \-        \-     \-
    51   release-1.6       make signoff, clean clone   +0.728   0      +0.097   0         0      583,244
+   52   register-reset    g125 global route, 2 over   \-       \-     \-       2         \-     \-
+   52   register-reset    g125 whole sign-off, PASS   +0.242   0      +0.103   0         0      578,971
+   53   release-1.7       make signoff, clean clone   +0.242   0      +0.103   0         0      578,971
    ===  ================  ==========================  =======  =====  =======  ========  =====  =======
 
 Runs 1 to 5, 8, 10, 11 and 17 give the flow's own timing, on placement estimates before
@@ -99,11 +102,15 @@ sign-off's. Run 49 is the release run of release 1.5, with the figures of ``gsp_
 runs of the four earlier configurations gave those of runs 22, 27, 42 and 43. Run 50 simulates the
 memory test of release 1.6 on the RTL and on the compact's final netlist of run 49, and
 changes no layout. Run 51 is the release run of release 1.6, whose five final DEFs equal
-release 1.5's, with the figures of ``gsp_compact``. ``signoff.csv`` holds the main figures of run 22 for ``gsp``, of run 27 for
-``gsp_eco``, of run 42 for ``gsp_125``, of run 43 for ``gsp_125_meco`` and of run 48 for
-``gsp_compact``, written by the sign-off command's ``--record``. ``spare-pool.png`` and ``metal-only-eco.png`` show the layouts of runs 42 and 43 with
+release 1.5's, with the figures of ``gsp_compact``. Run 52 lays out the five configurations again
+with the register port's reset mend, from the mended copies synthesized in 24,513 cells for ``gsp``,
+24,697 for ``gsp_eco``, 25,038 for ``gsp_125`` at 8.0 ns, 24,857 for ``gsp_125_meco`` and 24,758
+for ``gsp_compact``. Its rows give ``gsp_125``'s figures, at its first global route and after its
+whole sign-off, and run 53, the release run of release 1.7, gave the figures of run 52 again. ``signoff.csv`` holds the main figures of run 52 for all five
+configurations, written by the sign-off command's ``--record``. ``spare-pool.png`` and ``metal-only-eco.png`` show the layouts of runs 42 and 43 with
 the spares, and the bound spares and rerouted nets, highlighted by ``flow/highlight_picture.tcl``,
-and ``compact-outline.png`` the layout of run 47 with its spares highlighted.
+``compact-outline.png`` the layout of run 47 with its spares highlighted, and
+``speed-grade-mend.png`` the final layout of ``gsp_125`` in run 52.
 
 The pictures ``sram-clock-lift.png``, ``first-route.png``,
 ``eco-hold-margin.png``, ``route-congestion.png``, ``rtl-freeze.png``,
